@@ -1,0 +1,80 @@
+{
+  "top": "dfc_tile",
+  "files": [
+    "rtl/dfc_clock_gate.v",
+    "rtl/dfc_tile_adder.v",
+    "rtl/dfc_tile_alu.v",
+    "rtl/dfc_tile_prefix_or.v",
+    "rtl/dfc_tile_select.v",
+    "rtl/dfc_tile_presence.v",
+    "rtl/dfc_tile_context.v",
+    "rtl/dfc_tile_frame.v",
+    "rtl/dfc_tile_template.v",
+    "rtl/dfc_tile_output.v",
+    "rtl/dfc_tile.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "dfc_cluster_tb",
+    "files": [
+      "rtl/dfc_clock_mux.v",
+      "rtl/dfc_reset_sync.v",
+      "rtl/dfc_credit_grant.v",
+      "rtl/dfc_xbar_arbiter.v",
+      "rtl/dfc_xbar_input.v",
+      "rtl/dfc_xbar_output.v",
+      "rtl/dfc_xbar.v",
+      "rtl/dfc_link_in.v",
+      "rtl/dfc_link_out.v",
+      "rtl/dfc_cfg_decoder.v",
+      "rtl/dfc_cluster.v",
+      "model/dfc_model.sv",
+      "tb/dfc_cluster_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=peak_workload +seed=1",
+      "+test=accumulate +seed=2",
+      "+test=latency +seed=3",
+      "+test=config +seed=4",
+      "+test=contention +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=collision +seed=7",
+      "+test=review +seed=8",
+      "+test=reset +seed=9",
+      "+test=reset +seed=10"
+    ],
+    "seconds": 10
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dfc_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dfc_tile/config.mk",
+    "sdc": [
+      "constraints/dfc_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

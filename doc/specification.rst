@@ -1,0 +1,602 @@
+==========================
+Badlands-DFC specification
+==========================
+
+Design
+======
+
+Badlands-DFC is a dataflow processing cluster for a graph-analytics spatial
+accelerator that contains 64 such clusters. A cluster holds eight processing
+tiles and a 10-port token crossbar, and it is built in two levels. The tile
+(``dfc_tile``) is hardened once and placed eight times. The cluster
+(``dfc_cluster``) contains the crossbar, the configuration decoder, the link
+ports and the clock and reset logic. The process is ASAP7, and the core clock
+runs at 900 MHz, which is the HBM3E pin rate of 7.2 Gb/s divided by 8. The
+cluster therefore runs synchronous with the memory fabric.
+
+Work travels as 48-bit tokens. A token is a 32-bit value with a 16-bit header
+that names the destination cluster, tile, context and operand slot. Each tile
+runs CONTEXTS thread contexts with four operand slots each. A context becomes
+ready when the two slots that its template reads are present, and the tile
+issues one ready context per cycle to a 32-bit integer ALU. The result is
+written back to a slot of the same context, sent out as a token, or both.
+Templates and context state are loaded by configuration packets, which arrive
+on the links in the token format.
+
+The only wide neighbour is a mesh router that abuts the south edge. It is
+connected through two input links and two output links, each 48 bits wide
+with valid and credit return. Every pin of the cluster is on the south edge.
+
+The formats, port behaviour and collision outcomes are specified in the
+Badlands-DFC interface specification, and the requirements on the router and
+the chip are collected in the Badlands-DFC integration notes.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Notes
+   * - CONTEXTS
+     - 24 (expected)
+     - Tile parameter, legal from 8 to 24, set by the sizing rule (see Sizing)
+   * - Templates
+     - 16 per tile
+     -
+   * - Operand slots
+     - 4 per context
+     -
+   * - Output queue
+     - 4 entries per tile
+     - Derived under Output queue
+   * - Credits
+     - 3 per credit-based sender
+     - Derived under Credit loop
+   * - LINK_GRANT_DELAY
+     - 4 cycles
+     - First link credit grant after reset ends
+   * - TILE_GRANT_DELAY
+     - 2 cycles
+     - First crossbar credit grant to a tile after the cluster reset ends
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - core_clk
+     - 900 MHz (1.111 ns), setup uncertainty 35 ps, hold uncertainty 8 ps
+   * - scan_clk
+     - 100 MHz (10 ns), shift mode only, asynchronous to core_clk
+   * - Timing corners
+     - Setup and hold at SS (0.63 V, 100 C) with 5% OCV, hold also at FF
+   * - Link ports
+     - 445 ps input and output delay
+   * - Throughput
+     - ``issue_per_kcycle`` of at least 8,000
+   * - SLVT share
+     - At most 25% of the cells of each level
+   * - Outline
+     - Cluster aspect ratio about 1.3:1, tile starting utilization 58%
+   * - Channels between tiles
+     - At most 12 um wide
+   * - Signal layers
+     - Tile M1 to M6, cluster M1 to M7, M8 and M9 power only
+   * - Static IR drop
+     - 21 mV per rail (3% of 0.7 V) at 1.25 times the peak workload power
+   * - Cell count ceilings
+     - Tile 52,000, cluster own cells 28,000
+
+Tile pipeline
+=============
+
+The tile has an input register and four pipeline stages. An operation is
+issued in S and has finished at the edge that ends W.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - IN
+     - The input register holds the arriving token. The edge that ends the
+       cycle writes the frame store through port 0 and sets the presence bit.
+   * - S
+     - Ready test, round-robin select over all contexts, presence clear of the
+       consumed slots, and operand read of the granted context
+   * - T
+     - Template read through the pointer of the granted context
+   * - X
+     - ALU operation
+   * - W
+     - Local result through frame write port 1 with its presence bit set, and
+       the outgoing token to the output register or the output queue
+
+Ready and select
+----------------
+
+The ready test, the select and the presence update form a loop that closes in
+one cycle. To keep the template store out of that loop, each context holds a
+copy of the fields that the test needs: the two source slots, a keep bit for
+each, and whether the operation sends a token. The copy is loaded when the
+context is initialized, and it is reloaded in every context whose pointer
+matches a template that is written. A context also has an active bit, which is
+cleared by reset and set by initialization. An inactive context is never ready
+and drops the tokens sent to it, so a template store that holds stale or
+unknown words after power-up is never executed.
+
+A source marked keep is read without clearing its presence bit, which is how
+constants are held. A source slot that is also the template's local
+destination is consumed even when it is marked keep. Otherwise the next issue
+would read the old value before the write-back lands (acc = acc + x with x = 1
+and then 2 would give 12 instead of 13). A template that names one slot twice
+tests and clears one bit.
+
+The operands are read in S, in the same cycle as the presence clear. A token
+that arrives for a slot just consumed therefore cannot replace the value being
+issued.
+
+Storage
+-------
+
+The frame store holds CONTEXTS x 4 words of 32 bits in flip-flops, with a
+clock gate on each word. Write port 0 takes arriving tokens and port 1 takes
+local results. The two read ports share the decode of the granted context
+through a 128-bit context mux, and each port then selects one of four slots.
+The presence bitmap holds CONTEXTS x 4 bits. The template store holds 16
+words of 32 bits and is written only by configuration.
+
+Output queue
+------------
+
+An operation that sends a token reserves an output slot when it is granted in
+S, because the per-context copy already says that it sends. The pipeline
+therefore never stalls after S. A reservation is held from the edge that ends
+S until the token is loaded into the output register. At one issue per cycle
+with the output free, three sending operations are in T, X and W while a
+fourth is being granted, so four reservations are needed to issue every cycle.
+If the router or the crossbar stops returning credits, all four can reach W
+before the port frees, so the queue has four entries. S grants a sending
+context only while fewer than four are reserved, and the queue cannot
+overflow.
+
+W loads the output register directly when the queue is empty and a credit is
+available. The output register is the tile's port register.
+
+Throughput
+----------
+
+A result written back to its own context is visible to the ready test four
+cycles after issue. A context of the form acc = acc op k, with k kept, is
+therefore ready every four cycles, and four such contexts keep the tile issuing
+in every cycle. An issue that consumes two slots needs one arriving token,
+since the local result refills only one slot. A tile that issues every cycle
+on two consumed operands needs a token landing in every cycle.
+
+With all eight tiles issuing, the cluster sustains eight operations per cycle.
+The testbench reports this as ``issue_per_kcycle``, the operations issued by
+all tiles per 1,000 cycles over the steady window of a run.
+
+Cluster
+=======
+
+Crossbar
+--------
+
+The crossbar has ten inputs and ten outputs. Ports 0 to 7 are the tiles, and
+ports 8 and 9 are link 0 and link 1. Each input is a port register followed by
+a two-entry buffer. When the buffer is empty, the token in the port register
+takes part in arbitration directly. Each output has a round-robin arbiter over
+the inputs whose head token names it, followed by an output register.
+
+A tile output never needs credits, because the frame store keeps write port 0
+for arriving tokens and every tile drains its input in every cycle. Link
+outputs hold credits from the router. Because no chain of credits inside the
+cluster can form a cycle, the cluster cannot deadlock while the router
+returns credits.
+
+A token from a tile whose cluster field differs from ``cluster_id`` leaves on
+link output 0 when it comes from tiles 0 to 3 and on link output 1 when it
+comes from tiles 4 to 7. Any other token is delivered by its pe field. Tokens
+from one input to one output stay in order.
+
+Configuration decoder
+---------------------
+
+Configuration packets enter only on the links. A packet at the head of a link
+input goes to the decoder instead of the crossbar. The decoder drives a
+registered bus to the tiles with one valid per tile and a shared kind, index
+and data. The path from a link head through the decoder register and the tile
+configuration register has the same number of stages as the path through the
+crossbar output register and the tile input register. A packet at a link head
+also blocks the tokens behind it. Configuration and data from one link
+therefore take effect in the order in which they were sent.
+
+Credit loop
+-----------
+
+Every credit is a one-cycle pulse launched from a register. The receiving
+side uses the pulse in its send decision in the cycle it arrives, without
+registering it again. The table follows one sender (a tile) into a crossbar
+input with an empty buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Sender
+     - Crossbar input
+     - Credits held after the edge
+   * - e
+     - Token A into the output register
+     -
+     - 2
+   * - e+1
+     - Token B
+     - A in the port register, wins arbitration
+     - 1
+   * - e+2
+     - Token C
+     - A into the crossbar output register, credit pulse launched
+     - 0
+   * - e+3
+     - Token D, sent on the pulse
+     - B into the crossbar output register, next pulse launched
+     - 0
+
+A credit returns three edges after its token was sent, so three credits
+sustain one token per cycle. The input needs room for the three tokens in
+flight, which is the port register and two buffer entries. With the credit
+registered again at the sender, the loop would take four cycles and each port
+would carry only 0.75 tokens per cycle.
+
+Landing
+-------
+
+A token from one tile to another lands in five cycles without contention,
+counted from the edge that ends W, with the output queue and the crossbar
+buffer both bypassed. For an issue in cycle c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Count
+     - Register loaded
+   * - c+3
+     - 1
+     - Tile output register (end of W)
+   * - c+4
+     - 2
+     - Crossbar port register
+   * - c+5
+     - 3
+     - Crossbar output register
+   * - c+6
+     - 4
+     - Destination tile input register
+   * - c+7
+     - 5
+     - Frame write and presence set
+
+A context that waits on this token can be granted in cycle c+8. The count is
+the same for the near and the far row, so the far row gets no extra stages.
+
+Floorplan
+=========
+
+The crossbar sits in a band along the south edge of the cluster. The link
+port registers sit beside their pins at the two ends of the band, link 0 at
+the west end and link 1 at the east end, and the decoder is placed in the
+band. The crossbar input and output registers of each tile sit in the band
+below the column of that tile.
+
+Two rows of four tiles stand above the band, all in orientation R0. The near
+row against the band holds ``u_tile0`` to ``u_tile3`` from west to east, and
+the far row holds ``u_tile4`` to ``u_tile7`` in the same order. Plain channels
+separate the tiles. The near row connects straight down into the band. The
+buses of the far row run south on M7 over the near tile of the same column
+and through the vertical channels. Tiles are placed at x and y pitches that
+are multiples of the strap pitch of the top grid, so that the grid is the
+same over all eight tiles.
+
+Inside the tile, the token ports sit under their pins on the south edge, the
+frame store fills the middle, and the presence bitmap and selector sit beside
+it. The ALU and the output queue sit between the frame store and the south
+edge.
+
+Sizes
+-----
+
+The outline follows from the measured cell area of the tile. In the table, w
+and h are the tile width and height, c is the channel width, p_s the strap
+pitch of the top grid, h_b the band height, m the core margin and W and H the
+cluster outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Rule
+     - Value
+   * - Tile area
+     - Cell area / 0.58
+     - (to be measured)
+   * - Tile aspect
+     - Four tiles across and two high give W/H close to 2w/h, so w/h is about
+       0.65 for 1.3:1 and rises a little to make up for the band and the row
+       channel
+     - (to be measured)
+   * - Tile pitch
+     - p_x and p_y are multiples of p_s
+     - (to be measured)
+   * - Channel
+     - c = p_x - w, at most 12 um. A strap pitch of 12 um or less always
+       allows a legal c.
+     - (to be measured)
+   * - Band height
+     - h_b = band cell area / (band utilization x W)
+     - About 30 um estimated, (to be measured)
+   * - Cluster width
+     - W = 4 p_x - c + 2 m
+     - (to be measured)
+   * - Cluster height
+     - H = 2 p_y - c + h_b + 2 m
+     - (to be measured)
+
+The cluster has 283 pins and the tile 149, all on their south edges. The
+cluster count is four links of 48 data bits, a valid and a credit (200), 36
+scan inputs and 36 scan outputs (72), ``cluster_id`` (6), and ``test_mode``,
+``scan_en``, ``rst_n``, ``core_clk`` and ``scan_clk`` (5). The tile count is
+two token ports of 49 bits (98), the configuration bus (39), 4 scan inputs
+and 4 scan outputs (8), and ``clk``, ``rst_n``, ``scan_en`` and
+``tok_out_credit`` (4). The tile width must hold 149 pins at the pin spacing
+of the pin placement. A near tile of width w offers w / 0.064 um vertical M7
+tracks, less the share of the M7 straps, to the at most 149 signals of the far
+tile above it.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Port
+     - Mode
+   * - core_clk
+     - 1.111 ns
+     - ``core_clk``
+     - func
+   * - scan_clk
+     - 10 ns
+     - ``scan_clk``
+     - shift
+
+A clock mux wrapper selected by ``test_mode`` drives one tree. The tree
+reaches every register of the cluster and the ``clk`` pin of each tile. The
+two clocks never run together in one mode, so the design has no functional
+clock-domain crossing. Every register bank is clocked through a clock-gate
+wrapper whose test enable is ``scan_en``. Every register is a scan flop, and
+the scan flops of the kit have no asynchronous reset, so all registers use a
+synchronous reset. A bank that is reset has the reset in its clock-gate
+enable, so a gated bank still takes its reset value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Cluster case analysis
+     - Tile case analysis
+     - Clock
+   * - func
+     - test_mode = 0, scan_en = 0
+     - scan_en = 0
+     - core_clk
+   * - shift
+     - test_mode = 1, scan_en = 1
+     - scan_en = 1, rst_n = 1
+     - scan_clk
+
+At the tile level the clock of each mode is defined on the tile pin ``clk``,
+and the tile has no ``test_mode``. In each mode every port has its delays on
+that mode's clock, so no endpoint is left unconstrained.
+
+``rst_n`` is synchronized on both edges by a two-flop synchronizer wrapper on
+the muxed clock, and the synchronized reset is held inactive in test mode.
+Each tile retimes its reset with one register. The reset sequence, its
+minimum length and its effect are given in the interface specification.
+
+The clock insertion delay of the tile is budgeted at 200 ps at SS. The
+cluster tree delays the clocks of the band registers to match the tile
+registers, so that the paths between tile and band see little skew at both
+corners. The measured skew is (to be measured).
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers
+   * - dfc_tile
+     - M1 and M2 rails, M5 and M6 straps. The M6 straps are the power pins of
+       the tile.
+   * - dfc_cluster
+     - M7 straps over the whole die, landing on the tile pins and the band
+       grid, and an M8 and M9 mesh
+
+The supply comes from a checkerboard of VDD and VSS bumps at a 50 um pitch
+over the whole cluster. Each bump is modelled as source points on the M9
+straps under its pad, and the bumps are the only feed points. The bump count
+is floor(W / 50 um) x floor(H / 50 um), half of them VDD and half VSS, which
+is (to be measured) until the outline is fixed. Each VDD bump then carries
+1.25 x P / (0.7 V x N / 2) at the limit, where P is the peak workload power
+and N the bump count.
+
+The IR limit is shared between the two levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Limit at 1.25 times peak power
+     - 3% of 0.7 V = 21 mV
+   * - Limit at 1.0 times peak power (static drop is linear in current)
+     - 3% / 1.25 = 2.4% = 16.8 mV
+   * - Tile share, from its M6 pins to its cells
+     - 0.6% = 4.2 mV
+   * - Cluster share, from the bumps to the tile pins and the band cells
+     - 1.8% = 12.6 mV
+   * - Tile drop at peak power
+     - About 0.1% estimated, (to be measured)
+   * - Cluster drop at peak power
+     - A few mV estimated at 0.7 W/mm2, (to be measured)
+
+Sign-off computes the drop at the power of the peak workload, which is why
+the shares are set at 1.0 times.
+
+Timing budgets
+==============
+
+S stage
+-------
+
+The S stage is the longest path in the tile. It runs from the presence
+flops through the ready test, the 24-way round-robin select and the one-hot
+grant into the context mux, and ends at the operand registers and the
+presence clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 1,111
+   * - Setup uncertainty
+     - -35
+   * - Available
+     - 1,076
+   * - Available after the 5% late derate (1,076 / 1.05)
+     - 1,025
+   * - S path at 24 contexts, estimated
+     - About 830
+   * - Margin, estimated
+     - About 195
+   * - S path, measured
+     - (to be measured)
+
+Link ports
+----------
+
+The router abuts the cluster and takes 445 ps of each link path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 1,111
+   * - Outside delay
+     - -445
+   * - Setup uncertainty
+     - -35
+   * - Inside the cluster
+     - 631
+   * - After the 5% late derate (631 / 1.05)
+     - 601
+
+The 601 ps covers the path between a pin and its port register. The
+incoming ``link_out0_credit`` and ``link_out1_credit`` enter the send decision
+of the link outputs without a register and must fit in the same budget. The
+outgoing ``link_in0_credit`` and ``link_in1_credit`` leave from a register.
+A credit formed from the arbiters would need about 730 ps.
+
+Tile ports
+----------
+
+Every tile port is registered inside the tile, with at most 150 ps between
+the register and the pin. The one exception is ``tok_out_credit``, which
+enters the send decision directly and must reach the output register within
+the same 150 ps. A path between a tile register and a band register has the
+1,025 ps that remain after uncertainty and derate. With 150 ps inside the
+tile, 875 ps remain for the band register, the wire with its repeaters and
+the clock skew between tile and band. The longest such path serves the far
+row. It crosses the near tile, the row channel and part of the band, which is
+about h + c + h_b / 2 of wire (to be measured).
+
+Hold and threshold voltage
+--------------------------
+
+Hold is checked at SS and FF with 8 ps uncertainty. LVT cells are used for
+flip-flops, clock buffers and logic. SLVT cells are used only where timing
+repair needs them, within 25% of the cells of each level. The measured share
+is (to be measured).
+
+Sizing
+======
+
+A count from the kit's cells gives about 400 to 500 cells per context. This
+is 128 scan flops of frame store, 128 write selects, a share of the context
+mux, presence, ready and select. The logic that does not scale with CONTEXTS
+adds about 3,500 to 4,000 cells. The cluster's own cells are estimated at
+14,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CONTEXTS
+     - Tile estimate
+     - All levels (8 tiles + 14,000)
+     - Measured tile
+   * - 8
+     - 6,700 to 8,000
+     - 68,000 to 78,000
+     - (not synthesized)
+   * - 16
+     - 9,900 to 12,000
+     - 93,000 to 110,000
+     - (to be measured)
+   * - 24
+     - 13,100 to 16,000
+     - 119,000 to 142,000
+     - (to be measured)
+
+The first synthesis is run at 16 and at 24 contexts before the floorplan is
+drawn. CONTEXTS is set, within 8 to 24, to the value whose tile is nearest
+26,000 cells. This is expected to be 24, at which the tile is still well
+short of 26,000. The all-levels count then falls short of the 222,000 planned
+for the cluster. The shortfall is carried as an open figure, and its cause is
+that the planned 26,000 cells per tile exceed what the function needs at any
+legal CONTEXTS. No logic is added to reach a size. The outline, band, bump
+count and grid are sized from the measured count. At 24 contexts the S stage
+is a 24-way select with a 24-input context mux.
+
+Verification
+============
+
+The peak workload keeps every context ready and issues on all eight tiles in
+every cycle with random operands. Its traffic rotates over permutations that
+the routing allows. In every cycle one of tiles 0 to 3 sends on link output 0,
+one of tiles 4 to 7 sends on link output 1, both link inputs deliver to the
+two tiles that those leave without a sender, and the other six tiles send to
+the remaining six. The router model of the testbench sends on both link
+inputs in every cycle and returns link credits at full rate. The testbench
+checks that all ten crossbar outputs fire in every cycle of the steady
+window. A second run keeps four contexts per tile, each of the form
+acc = acc op k with k kept. Both runs must reach the throughput target.
+
+Sign-off uses ``signoff/dfc_tile.toml`` and ``signoff/dfc_cluster.toml`` with
+the modes func and shift. The tile is verified in place by the cluster
+testbench.

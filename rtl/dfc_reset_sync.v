@@ -1,0 +1,17 @@
+module dfc_reset_sync (
+    input  wire clk,
+    input  wire rst_n_in,
+    output wire rst_n_out
+);
+
+    reg first_stage;
+    reg second_stage;
+
+    always @(posedge clk) begin
+        first_stage <= rst_n_in;
+        second_stage <= first_stage;
+    end
+
+    assign rst_n_out = second_stage;
+
+endmodule

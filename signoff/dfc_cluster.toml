@@ -1,0 +1,32 @@
+include = "signoff/dfc_cluster.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dfc_cluster/1_synth.v"
+odb = "build/dfc_cluster/6_final.odb"
+gds = "build/dfc_cluster/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dfc_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dfc_cluster_shift.sdc"]
+
+[[macro]]
+name = "dfc_tile"
+lef = "build/dfc_tile/dfc_tile.lef"
+gds = "build/dfc_tile/6_final.gds"
+lib = { slow = "build/dfc_tile/dfc_tile_slow.lib", typical = "build/dfc_tile/dfc_tile_typical.lib", fast = "build/dfc_tile/dfc_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the cluster's own scan flops are swapped in and stitched into chains 32 to 35 after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+reason = "the router drives rst_n without a clock, and the two-stage wrapper synchronizes both of its edges"

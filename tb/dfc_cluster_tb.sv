@@ -1,0 +1,1575 @@
+`timescale 1ns/1ps
+
+module dfc_cluster_tb;
+  import dfc_model_pkg::*;
+
+  localparam logic [5:0] CLUSTER_ID = 6'd21;
+  localparam logic [5:0] OTHER_CLUSTER = 6'd42;
+
+  // cycle counts from the link valid cycle of a token, uncontended
+  localparam int LINK_TO_ISSUE = 4;
+  localparam int ISSUE_TO_LINK = 6;
+  localparam int LINK_TO_LINK = LINK_TO_ISSUE + ISSUE_TO_LINK;
+  localparam int HOP = 8;
+  localparam int CONFIG_APPLY = 3;
+  localparam int LANDING = 5;
+  localparam int LINK_GRANT_DELAY = 4;
+  localparam int RESET_MIN = 8;
+  localparam int PEAK_LATENCY = LINK_TO_ISSUE + 3 * HOP + ISSUE_TO_LINK;
+  localparam int WATCHDOG = 60000;
+  localparam int NEVER = 1 << 30;
+
+  real period_ns;
+  logic core_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b0;
+  int cycle = 1;
+
+  logic in_valid [2];
+  logic [47:0] in_data [2];
+  logic out_credit [2];
+  wire link_in0_credit;
+  wire link_in1_credit;
+  wire link_out0_valid;
+  wire link_out1_valid;
+  wire [47:0] link_out0_data;
+  wire [47:0] link_out1_data;
+  wire [35:0] scan_out;
+
+  dfc_cluster dut (
+    .core_clk(core_clk),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(36'd0),
+    .scan_out(scan_out),
+    .cluster_id(CLUSTER_ID),
+    .link_in0_valid(in_valid[0]),
+    .link_in0_data(in_data[0]),
+    .link_in1_valid(in_valid[1]),
+    .link_in1_data(in_data[1]),
+    .link_in0_credit(link_in0_credit),
+    .link_in1_credit(link_in1_credit),
+    .link_out0_valid(link_out0_valid),
+    .link_out0_data(link_out0_data),
+    .link_out1_valid(link_out1_valid),
+    .link_out1_data(link_out1_data),
+    .link_out0_credit(out_credit[0]),
+    .link_out1_credit(out_credit[1])
+  );
+
+  // clocks
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial forever #5.0 scan_clk = ~scan_clk;
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // failures
+
+  int errors = 0;
+  int max_messages = 25;
+
+  // $error stops a Verilator run, so it is raised once at the end and every
+  // failure before it is still printed
+  function automatic void fail(string text, bit always_print = 0);
+    errors++;
+    if (errors <= max_messages || always_print)
+      $display("BENCH FAIL %s (cycle %0d)", text, cycle);
+  endfunction
+
+  always @(posedge core_clk)
+    if (cycle > WATCHDOG) begin
+      fail("watchdog expired");
+      $error("watchdog expired");
+      $finish;
+    end
+
+  // rst_n is low in cycles reset_from to reset_until - 1
+
+  int reset_from = 0;
+  int reset_until = 11;
+  int router_reset_from = 0;
+  int router_reset_until = 13;
+
+  always @(posedge core_clk)
+    rst_n <= !(cycle + 1 >= reset_from && cycle + 1 < reset_until);
+
+  function automatic bit router_in_reset(int at);
+    return at >= router_reset_from && at < router_reset_until;
+  endfunction
+
+  // router model
+
+  token_t send_queue [2][$];
+  int send_plan [2][$];
+  int sent_cycle [2][$];
+  token_t sent_token [2][$];
+  int in_credit_count [2];
+  int in_credit_log [2][$];
+
+  int out_given [2];
+  int out_taken [2];
+  int out_owed [2][$];
+  int out_grants_left [2];
+  int out_grant_from [2];
+  int out_credit_delay [2];
+  bit out_hold [2];
+
+  int got_cycle [2][$];
+  token_t got_token [2][$];
+  int quiet_from = NEVER;
+  int quiet_until = NEVER;
+
+  task automatic router_init();
+    for (int l = 0; l < 2; l++) begin
+      in_valid[l] = 1'b0;
+      in_data[l] = '0;
+      out_credit[l] = 1'b0;
+      in_credit_count[l] = 0;
+      out_given[l] = 0;
+      out_taken[l] = 0;
+      out_grants_left[l] = 3;
+      out_grant_from[l] = router_reset_until + LINK_GRANT_DELAY;
+      out_credit_delay[l] = 2;
+      out_hold[l] = 0;
+    end
+  endtask
+
+  task automatic router_edge(int l);
+    bit credit_in;
+    bit valid_out;
+    logic [47:0] data_out;
+    bit can_send;
+    bit send;
+    bit pulse;
+
+    credit_in = (l == 0) ? link_in0_credit : link_in1_credit;
+    valid_out = (l == 0) ? link_out0_valid : link_out1_valid;
+    data_out = (l == 0) ? link_out0_data : link_out1_data;
+
+    // outputs are not judged before the power-up reset has reached the port registers
+    if (cycle < 4) begin
+      credit_in = 0;
+      valid_out = 0;
+    end
+
+    if (credit_in === 1'b1)
+      in_credit_log[l].push_back(cycle);
+    if (valid_out === 1'b1) begin
+      got_cycle[l].push_back(cycle);
+      got_token[l].push_back(data_out);
+      if (cycle >= quiet_from && cycle < quiet_until)
+        fail($sformatf("link_out%0d valid during reset", l));
+    end
+    if (cycle > reset_until + 2 && (credit_in !== 1'b0 && credit_in !== 1'b1))
+      fail($sformatf("link_in%0d_credit unknown", l));
+    if (cycle > reset_until + 2 && (valid_out !== 1'b0 && valid_out !== 1'b1))
+      fail($sformatf("link_out%0d_valid unknown", l));
+
+    if (router_in_reset(cycle + 1)) begin
+      in_credit_count[l] = 0;
+      out_given[l] = 0;
+      out_taken[l] = 0;
+      out_grants_left[l] = 3;
+      out_owed[l].delete();
+      send_queue[l].delete();
+      send_plan[l].delete();
+      in_valid[l] <= 1'b0;
+      in_data[l] <= {$urandom, $urandom};
+      out_credit[l] <= 1'b0;
+      return;
+    end
+
+    if (!router_in_reset(cycle)) begin
+      if (valid_out === 1'b1) begin
+        out_taken[l]++;
+        if (out_taken[l] > out_given[l])
+          fail($sformatf("link_out%0d sent without a credit", l));
+        out_owed[l].push_back(cycle + out_credit_delay[l]);
+      end
+    end else begin
+      credit_in = 0;
+    end
+
+    // link input sends with its credit counter and uses a pulse in its own cycle
+    can_send = in_credit_count[l] > 0 || credit_in;
+    send = 0;
+    if (send_queue[l].size() > 0 && send_plan[l][0] <= cycle + 1) begin
+      if (can_send) begin
+        send = 1;
+        if (send_plan[l][0] != 0 && send_plan[l][0] != cycle + 1)
+          fail($sformatf("link_in%0d send planned for cycle %0d went in cycle %0d",
+                         l, send_plan[l][0], cycle + 1));
+      end else if (send_plan[l][0] == cycle + 1) begin
+        fail($sformatf("link_in%0d has no credit for the send planned in cycle %0d", l, cycle + 1));
+      end
+    end
+    in_credit_count[l] = in_credit_count[l] + int'(credit_in) - int'(send);
+    if (in_credit_count[l] > 3)
+      fail($sformatf("link_in%0d granted more than 3 credits", l));
+    if (send) begin
+      in_valid[l] <= 1'b1;
+      in_data[l] <= send_queue[l][0];
+      sent_cycle[l].push_back(cycle + 1);
+      sent_token[l].push_back(send_queue[l][0]);
+      void'(send_queue[l].pop_front());
+      void'(send_plan[l].pop_front());
+    end else begin
+      in_valid[l] <= 1'b0;
+      in_data[l] <= {$urandom, $urandom};
+    end
+
+    // link output credits are three grants, then one per token taken
+    pulse = 0;
+    if (!out_hold[l]) begin
+      if (out_grants_left[l] > 0 && cycle + 1 >= out_grant_from[l]) begin
+        pulse = 1;
+        out_grants_left[l]--;
+      end else if (out_owed[l].size() > 0 && out_owed[l][0] <= cycle + 1) begin
+        pulse = 1;
+        void'(out_owed[l].pop_front());
+      end
+    end
+    if (pulse)
+      out_given[l]++;
+    out_credit[l] <= pulse;
+  endtask
+
+  always @(posedge core_clk) begin
+    router_edge(0);
+    router_edge(1);
+  end
+
+  // expected link output tokens
+
+  typedef struct {
+    token_t token;
+    int at;
+    int after;
+    int stream;
+    bit matched;
+    int seen;
+  } expect_t;
+
+  expect_t expected [2][$];
+  int got_checked [2];
+  int expect_first [2];
+
+  function automatic void expect_token(int l, token_t token, int at = -1, int after = -1, int stream = -1);
+    expect_t entry;
+    entry.token = token;
+    entry.at = at;
+    entry.after = after;
+    entry.stream = (stream < 0) ? int'(token[47:32]) : stream;
+    entry.matched = 0;
+    entry.seen = -1;
+    expected[l].push_back(entry);
+  endfunction
+
+  // a token matches the oldest unmatched entry of its stream that has equal data
+  function automatic void check_outputs();
+    for (int l = 0; l < 2; l++) begin
+      while (got_checked[l] < got_token[l].size()) begin
+        token_t token;
+        int seen;
+        int found;
+        bit blocked [int];
+        blocked.delete();
+        token = got_token[l][got_checked[l]];
+        seen = got_cycle[l][got_checked[l]];
+        got_checked[l]++;
+        found = -1;
+        for (int i = expect_first[l]; i < expected[l].size(); i++) begin
+          if (expected[l][i].matched)
+            continue;
+          if (blocked.exists(expected[l][i].stream))
+            continue;
+          if (expected[l][i].token == token) begin
+            found = i;
+            break;
+          end
+          blocked[expected[l][i].stream] = 1;
+        end
+        if (found < 0) begin
+          string instead;
+          instead = "";
+          for (int i = expect_first[l]; i < expected[l].size(); i++)
+            if (!expected[l][i].matched && expected[l][i].at == seen)
+              instead = {", expected ", token_text(expected[l][i].token)};
+          fail($sformatf("link_out%0d unexpected token %s in cycle %0d%s", l, token_text(token), seen, instead));
+          continue;
+        end
+        expected[l][found].matched = 1;
+        expected[l][found].seen = seen;
+        if (expected[l][found].at >= 0 && expected[l][found].at != seen)
+          fail($sformatf("link_out%0d token %s expected in cycle %0d, seen in cycle %0d",
+                         l, token_text(token), expected[l][found].at, seen));
+        if (expected[l][found].after >= 0 && seen < expected[l][found].after)
+          fail($sformatf("link_out%0d token %s seen in cycle %0d, before cycle %0d",
+                         l, token_text(token), seen, expected[l][found].after));
+        while (expect_first[l] < expected[l].size() && expected[l][expect_first[l]].matched)
+          expect_first[l]++;
+      end
+    end
+  endfunction
+
+  function automatic void check_missing();
+    int missing;
+    missing = 0;
+    for (int l = 0; l < 2; l++)
+      for (int i = 0; i < expected[l].size(); i++)
+        if (!expected[l][i].matched) begin
+          missing++;
+          if (missing <= 10)
+            fail($sformatf("link_out%0d missing token %s (cycle %0d)",
+                           l, token_text(expected[l][i].token), expected[l][i].at));
+        end
+    if (missing > 10)
+      fail($sformatf("%0d tokens missing in all", missing));
+  endfunction
+
+  function automatic int seen_cycle(int l, token_t token);
+    for (int i = 0; i < expected[l].size(); i++)
+      if (expected[l][i].matched && expected[l][i].token == token)
+        return expected[l][i].seen;
+    return -1;
+  endfunction
+
+  // stimulus tasks
+
+  cluster_model model;
+  bit feed_model = 0;
+
+  function automatic int link_of_tile(int p);
+    return (p < 4) ? 0 : 1;
+  endfunction
+
+  function automatic void send(int l, token_t token, int at = 0);
+    send_queue[l].push_back(token);
+    send_plan[l].push_back(at);
+    if (feed_model)
+      model.link_input(token);
+  endfunction
+
+  function automatic void send_template(int l, int p, int index, template_t word, int at = 0);
+    send(l, template_packet(p, index, word), at);
+  endfunction
+
+  function automatic void send_init(int l, int p, int context_index, int pointer, int at = 0);
+    send(l, init_packet(p, context_index, pointer, $urandom), at);
+  endfunction
+
+  // the cluster field of a token from a link is ignored, so it is random here
+  function automatic void send_data(int l, int p, int tag, int slot, logic [31:0] value, int at = 0);
+    send(l, data_token($urandom_range(63), p, tag, slot, value), at);
+  endfunction
+
+  function automatic token_t out_token(int pe, int tag, int slot, logic [31:0] value);
+    return data_token(OTHER_CLUSTER, pe, tag, slot, value);
+  endfunction
+
+  function automatic template_t forward_template(int pe, int slot, logic [3:0] opcode = OP_PASS);
+    return make_template(opcode, 0, 0, 1, 1, 0, 0, 1, OTHER_CLUSTER, pe, slot);
+  endfunction
+
+  function automatic template_t pass_template(int pe, int slot);
+    return make_template(OP_PASS, 0, 0, 0, 0, 0, 0, 1, OTHER_CLUSTER, pe, slot);
+  endfunction
+
+  function automatic template_t accumulate_template(logic [3:0] opcode);
+    return make_template(opcode, 0, 0, 1, 1, 1, 0, 0, 0, 0, 0);
+  endfunction
+
+  function automatic template_t generator_template(logic [3:0] opcode, int cluster, int pe, int slot);
+    return make_template(opcode, 0, 0, 1, 1, 1, 0, 1, cluster, pe, slot);
+  endfunction
+
+  function automatic template_t stop_template();
+    return make_template(OP_PASS, 3, 0, 3, 0, 0, 0, 0, 0, 0, 0);
+  endfunction
+
+  task automatic tick(int count = 1);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_until(int at);
+    while (cycle < at)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_idle(int extra = 12);
+    while (send_queue[0].size() > 0 || send_queue[1].size() > 0)
+      @(posedge core_clk);
+    tick(extra);
+  endtask
+
+  function automatic int plan(int margin = 6);
+    return cycle + margin;
+  endfunction
+
+  function automatic logic [31:0] repeat_op(logic [3:0] opcode, logic [31:0] start, logic [31:0] k, int count);
+    logic [31:0] value;
+    value = start;
+    repeat (count) value = alu(opcode, value, k);
+    return value;
+  endfunction
+
+  function automatic int count_ops(logic [3:0] opcode, logic [31:0] start, logic [31:0] k,
+                                   logic [31:0] final_value, int limit);
+    logic [31:0] value;
+    value = start;
+    for (int n = 0; n <= limit; n++) begin
+      if (value == final_value)
+        return n;
+      value = alu(opcode, value, k);
+    end
+    return -1;
+  endfunction
+
+  // power-up and reset
+
+  task automatic power_up();
+    reset_from = 0;
+    reset_until = 11;
+    router_reset_from = 0;
+    router_reset_until = reset_until + 2;
+    for (int l = 0; l < 2; l++)
+      out_grant_from[l] = router_reset_until + LINK_GRANT_DELAY;
+    wait_until(reset_until + 2 + LINK_GRANT_DELAY + 4);
+  endtask
+
+  // rst_n is low for the minimum time and the router leaves reset offset cycles after the cluster
+  task automatic pulse_reset(int offset, output int from, output int reset_end);
+    from = plan(3);
+    reset_from = from;
+    reset_until = from + RESET_MIN;
+    reset_end = reset_until + 2;
+    router_reset_from = from + 2;
+    router_reset_until = reset_end + offset;
+    for (int l = 0; l < 2; l++)
+      out_grant_from[l] = router_reset_until + LINK_GRANT_DELAY;
+    quiet_from = from + 3;
+    quiet_until = router_reset_until + LINK_GRANT_DELAY;
+    wait_until(from + 4);
+
+    // outputs up to the cycle before the reset acts are still checked
+    check_outputs();
+    for (int l = 0; l < 2; l++)
+      for (int i = 0; i < expected[l].size(); i++)
+        if (!expected[l][i].matched && (expected[l][i].at < 0 || expected[l][i].at > from + 2))
+          expected[l][i].matched = 1;
+    if (feed_model)
+      model.reset();
+  endtask
+
+  task automatic check_link_grants(int from, int reset_end, int last_cycle);
+    for (int l = 0; l < 2; l++) begin
+      int pulses [$];
+      pulses.delete();
+      for (int i = 0; i < in_credit_log[l].size(); i++)
+        if (in_credit_log[l][i] >= from && in_credit_log[l][i] <= last_cycle)
+          pulses.push_back(in_credit_log[l][i]);
+      if (pulses.size() != 3)
+        fail($sformatf("link_in%0d_credit: %0d pulses between reset and cycle %0d, expected 3",
+                       l, pulses.size(), last_cycle));
+      for (int i = 0; i < pulses.size() && i < 3; i++)
+        if (pulses[i] != reset_end + LINK_GRANT_DELAY + i)
+          fail($sformatf("link_in%0d_credit grant %0d in cycle %0d, expected cycle %0d",
+                         l, i, pulses[i], reset_end + LINK_GRANT_DELAY + i));
+    end
+  endtask
+
+  task automatic check_idle_credits();
+    for (int l = 0; l < 2; l++)
+      if (in_credit_count[l] != 3)
+        fail($sformatf("router holds %0d credits for link_in%0d when idle, expected 3",
+                       l, in_credit_count[l]));
+  endtask
+
+  // peak workload
+  //
+  // every context consumes slot 0 and keeps a constant in slot 1. arrangement b is two
+  // chains of four tiles, from link_in0 to link_out0 (last tile 0..3) and from link_in1
+  // to link_out1 (last tile 4..7), and context g of every tile follows arrangement
+  // g mod 8 with its tag kept along the chain. the router injects context u mod 24 on
+  // both links in cycle start+u. a hop takes 8 cycles, so all tokens at the crossbar
+  // inputs in one cycle belong to one arrangement and the ten outputs see a permutation.
+  // a token that leaves in cycle start+u+34 with the model's value proves that the four
+  // contexts on its path issued in cycles start+u+4, +12, +20 and +28, because every
+  // hop is then at its minimum.
+
+  int chain [8][2][4];
+  int successor [8][8];
+
+  function automatic int peak_pointer(int g);
+    return (g % 8) + (((g / 8) == 1) ? 8 : 0);
+  endfunction
+
+  task automatic peak_configure();
+    logic [3:0] opcodes [8] = '{OP_ADD, OP_SUB, OP_XOR, OP_ADD, OP_SUB, OP_XOR, OP_MAXU, OP_MIN};
+    for (int b = 0; b < 8; b++) begin
+      int spare [6];
+      int n;
+      n = 0;
+      for (int p = 0; p < 8; p++)
+        if (p != b % 4 && p != 4 + (b + 1) % 4) begin
+          spare[n] = p;
+          n++;
+        end
+      for (int i = 5; i > 0; i--) begin
+        int j;
+        int swap;
+        j = $urandom_range(i);
+        swap = spare[i];
+        spare[i] = spare[j];
+        spare[j] = swap;
+      end
+      for (int h = 0; h < 3; h++) begin
+        chain[b][0][h] = spare[h];
+        chain[b][1][h] = spare[3 + h];
+      end
+      chain[b][0][3] = b % 4;
+      chain[b][1][3] = 4 + (b + 1) % 4;
+      for (int l = 0; l < 2; l++) begin
+        for (int h = 0; h < 3; h++)
+          successor[b][chain[b][l][h]] = chain[b][l][h + 1];
+        successor[b][chain[b][l][3]] = -1;
+      end
+    end
+
+    for (int p = 0; p < TILES; p++)
+      for (int index = 0; index < TEMPLATES; index++) begin
+        int next;
+        logic [3:0] opcode;
+        next = successor[index % 8][p];
+        opcode = opcodes[$urandom_range(7)];
+        if (next < 0)
+          send_template(link_of_tile(p), p, index,
+                        make_template(opcode, 0, 0, 1, 1, 0, 0, 1, OTHER_CLUSTER,
+                                      $urandom_range(7), $urandom_range(3)));
+        else
+          send_template(link_of_tile(p), p, index,
+                        make_template(opcode, 0, 0, 1, 1, 0, 0, 1, CLUSTER_ID, next, 0));
+      end
+    for (int p = 0; p < TILES; p++)
+      for (int g = 0; g < CONTEXTS; g++)
+        send_init(link_of_tile(p), p, g, peak_pointer(g));
+    for (int p = 0; p < TILES; p++)
+      for (int g = 0; g < CONTEXTS; g++)
+        send_data(link_of_tile(p), p, g, 1, $urandom);
+  endtask
+
+  task automatic peak_inject(int start, int count);
+    for (int u = 0; u < count; u++) begin
+      int g;
+      g = u % CONTEXTS;
+      for (int l = 0; l < 2; l++)
+        send_data(l, chain[g % 8][l][0], g, 0, $urandom, start + u);
+      if (model.run() < 0)
+        fail("model did not settle");
+      for (int l = 0; l < 2; l++) begin
+        if (model.link_out[l].size() != 1) begin
+          fail($sformatf("model gave %0d tokens on link %0d for injection %0d",
+                         model.link_out[l].size(), l, u));
+          model.link_out[l].delete();
+        end else begin
+          expect_token(l, model.link_out[l].pop_front(), start + u + PEAK_LATENCY);
+        end
+      end
+    end
+  endtask
+
+  task automatic test_peak_workload();
+    int start;
+    int count;
+    int window_from;
+    int window_to;
+    int proven;
+    int figure;
+    bit fired [2][];
+
+    feed_model = 1;
+    peak_configure();
+    wait_idle();
+    count = 1000 + 3 * HOP;
+    start = plan(8);
+    peak_inject(start, count);
+    wait_until(start + count + PEAK_LATENCY + 10);
+    check_outputs();
+
+    // both link outputs fire in every cycle of the steady window
+    for (int l = 0; l < 2; l++) begin
+      fired[l] = new[count];
+      for (int i = 0; i < got_cycle[l].size(); i++) begin
+        int offset;
+        offset = got_cycle[l][i] - (start + PEAK_LATENCY);
+        if (offset >= 0 && offset < count)
+          fired[l][offset] = 1;
+      end
+      for (int i = 0; i < count; i++)
+        if (!fired[l][i]) begin
+          fail($sformatf("link_out%0d idle in cycle %0d of the steady window", l, start + PEAK_LATENCY + i));
+          break;
+        end
+    end
+
+    // every correct token leaving in the window stands for four issues. with all
+    // tokens on time the same count is proven cycle by cycle, and late tokens have
+    // already failed, so the figure is then a throughput measure only
+    window_from = start + LINK_TO_ISSUE + 3 * HOP;
+    window_to = window_from + 1000;
+    proven = 0;
+    figure = 0;
+    for (int l = 0; l < 2; l++)
+      for (int i = 0; i < expected[l].size(); i++)
+        if (expected[l][i].matched) begin
+          int leave;
+          leave = expected[l][i].seen - ISSUE_TO_LINK;
+          if (leave >= window_from && leave < window_to)
+            figure += 4;
+          if (expected[l][i].seen == expected[l][i].at)
+            for (int h = 0; h < 4; h++) begin
+              int issue;
+              issue = expected[l][i].at - PEAK_LATENCY + LINK_TO_ISSUE + h * HOP;
+              if (issue >= window_from && issue < window_to)
+                proven++;
+            end
+        end
+    $display("FIGURE issue_per_kcycle %0d", figure);
+    $display("FIGURE peak_window_start_ns %0d", int'((window_from - 1) * period_ns));
+    $display("FIGURE peak_window_end_ns %0d", int'((window_to - 1) * period_ns));
+    if (figure < 8000)
+      fail($sformatf("issue_per_kcycle %0d below 8000", figure), 1);
+    if (proven != figure)
+      fail($sformatf("%0d issues in the window proven on time, %0d counted", proven, figure), 1);
+  endtask
+
+  // four accumulators per tile, read back after the window
+
+  task automatic test_accumulate();
+    int contexts [4] = '{1, 6, 13, 23};
+    logic [31:0] k [8][4];
+    logic [31:0] start_value [8][4];
+    logic [3:0] opcode [8];
+    int first_send [8];
+    int apply [8];
+    int start;
+    int rewrite;
+    real rate;
+    int figure;
+
+    for (int p = 0; p < TILES; p++) begin
+      opcode[p] = (p % 2) ? OP_SUB : OP_ADD;
+      send_template(link_of_tile(p), p, 0, accumulate_template(opcode[p]));
+      for (int j = 0; j < 4; j++) begin
+        k[p][j] = $urandom | 1;
+        start_value[p][j] = $urandom;
+        send_init(link_of_tile(p), p, contexts[j], 0);
+        send_data(link_of_tile(p), p, contexts[j], 1, k[p][j]);
+      end
+    end
+    wait_idle();
+
+    start = plan(8);
+    for (int p = 0; p < TILES; p++) begin
+      first_send[p] = start + 4 * (p % 4);
+      for (int j = 0; j < 4; j++)
+        send_data(link_of_tile(p), p, contexts[j], 0, start_value[p][j], first_send[p] + j);
+    end
+    rewrite = start + 1040;
+    for (int p = 0; p < TILES; p++) begin
+      send_template(0, p, 0, pass_template(p, 0), rewrite + p);
+      apply[p] = rewrite + p + CONFIG_APPLY;
+    end
+    wait_idle(60);
+
+    rate = 0.0;
+    for (int p = 0; p < TILES; p++) begin
+      int ready_at [4];
+      int predicted [4];
+      int last;
+      int measured;
+
+      // round robin from context 0, four cycles per context
+      for (int j = 0; j < 4; j++) begin
+        ready_at[j] = first_send[p] + j + LINK_TO_ISSUE;
+        predicted[j] = 0;
+      end
+      last = CONTEXTS - 1;
+      for (int c = first_send[p]; c < apply[p]; c++) begin
+        int pick;
+        int best;
+        pick = -1;
+        best = CONTEXTS;
+        for (int j = 0; j < 4; j++)
+          if (ready_at[j] <= c && (contexts[j] - last - 1 + CONTEXTS) % CONTEXTS < best) begin
+            best = (contexts[j] - last - 1 + CONTEXTS) % CONTEXTS;
+            pick = j;
+          end
+        if (pick >= 0) begin
+          last = contexts[pick];
+          predicted[pick]++;
+          ready_at[pick] = c + 4;
+        end
+      end
+
+      measured = 0;
+      for (int j = 0; j < 4; j++) begin
+        token_t readback;
+        int n;
+        readback = out_token(p, contexts[j], 0, repeat_op(opcode[p], start_value[p][j], k[p][j], predicted[j]));
+        expect_token(link_of_tile(p), readback);
+        n = -1;
+        for (int i = 0; i < got_token[link_of_tile(p)].size(); i++) begin
+          token_t seen;
+          seen = got_token[link_of_tile(p)][i];
+          if (seen[47:32] == readback[47:32])
+            n = count_ops(opcode[p], start_value[p][j], k[p][j], seen.value, 2000);
+        end
+        if (n < 0)
+          fail($sformatf("tile %0d context %0d: no readable accumulator", p, contexts[j]));
+        else
+          measured += n;
+      end
+      $display("tile %0d: %0d operations in %0d cycles", p, measured,
+               apply[p] - first_send[p] - LINK_TO_ISSUE);
+      rate += real'(measured) / real'(apply[p] - first_send[p] - LINK_TO_ISSUE);
+    end
+    check_outputs();
+    figure = int'($floor(rate * 1000.0 + 0.5));
+    $display("FIGURE issue_per_kcycle %0d", figure);
+    if (figure < 8000)
+      fail($sformatf("issue_per_kcycle %0d below 8000", figure), 1);
+  endtask
+
+  // landing time, near and far rows
+
+  task automatic test_latency();
+    int pairs [14][2] = '{'{0, 1}, '{1, 2}, '{2, 3}, '{3, 0}, '{4, 0}, '{5, 1}, '{6, 2}, '{7, 3},
+                          '{0, 4}, '{1, 5}, '{2, 6}, '{3, 7}, '{4, 7}, '{6, 5}};
+    foreach (pairs[i]) begin
+      int a;
+      int b;
+      int t1;
+      int t2;
+      int seen1;
+      int seen2;
+      int landing;
+      logic [31:0] v1;
+      logic [31:0] v2;
+      a = pairs[i][0];
+      b = pairs[i][1];
+      send_template(0, b, 2, pass_template(b, 0));
+      send_init(0, b, 2, 2);
+      send_template(0, a, 3, make_template(OP_PASS, 0, 0, 0, 0, 0, 0, 1, CLUSTER_ID, b, 0, 1, 2));
+      send_init(0, a, 3, 3);
+      wait_idle();
+
+      v1 = $urandom;
+      v2 = $urandom;
+      t1 = plan();
+      t2 = t1 + 20;
+      send_data(0, b, 2, 0, v1, t1);
+      send_data(0, a, 3, 0, v2, t2);
+      expect_token(link_of_tile(b), out_token(b, 2, 0, v1), t1 + LINK_TO_LINK);
+      expect_token(link_of_tile(b), out_token(b, 2, 0, v2), t2 + LINK_TO_LINK + HOP);
+      wait_until(t2 + 40);
+      check_outputs();
+
+      seen1 = seen_cycle(link_of_tile(b), out_token(b, 2, 0, v1));
+      seen2 = seen_cycle(link_of_tile(b), out_token(b, 2, 0, v2));
+      if (seen1 < 0 || seen2 < 0)
+        continue;
+      landing = (seen2 - t2) - (seen1 - t1) - 3;
+      $display("tile %0d -> tile %0d: link to link %0d cycles, through both %0d, landing %0d",
+               a, b, seen1 - t1, seen2 - t2, landing);
+      if (landing != LANDING)
+        fail($sformatf("tile %0d -> tile %0d lands in %0d cycles, expected %0d", a, b, landing, LANDING));
+    end
+  endtask
+
+  // configuration
+
+  task automatic test_config();
+    int t;
+    logic [31:0] v;
+    logic [31:0] w;
+    logic [31:0] k [16];
+    logic [31:0] a [16];
+
+    // template, initialization and data back to back on one link
+    v = $urandom;
+    t = plan();
+    send_template(1, 6, 5, make_template(OP_ADD, 0, 0, 0, 0, 0, 0, 1, OTHER_CLUSTER, 6, 1), t);
+    send_init(1, 6, 9, 5, t + 1);
+    send_data(1, 6, 9, 0, v, t + 2);
+    expect_token(1, out_token(6, 9, 1, v + v), t + 2 + LINK_TO_LINK);
+    wait_idle(20);
+
+    // reserved sub-addresses 17..31 are dropped. taken as an initialization the value
+    // would move context 9 to template 0, and taken as a template write it would empty template 5
+    send_template(1, 6, 0, make_template(OP_ADD, 0, 0, 0, 0, 1, 2, 0, 0, 0, 0));
+    for (int sub = 17; sub < 32; sub++)
+      send(1, config_packet(6, sub, 32'h0000_0009));
+    wait_idle();
+    v = $urandom;
+    t = plan();
+    send_data(1, 6, 9, 0, v, t);
+    expect_token(1, out_token(6, 9, 1, v + v), t + LINK_TO_LINK);
+    wait_idle(20);
+
+    // rewrite with contexts initialized before and after it, and before any write
+    send_init(0, 2, 12, 12);
+    send_template(0, 2, 7, make_template(OP_XOR, 3, 0, 3, 0, 0, 0, 1, OTHER_CLUSTER, 2, 2));
+    send_init(0, 2, 4, 7);
+    send_template(0, 2, 7, forward_template(2, 3, OP_SUB));
+    send_init(0, 2, 11, 7);
+    send_template(0, 2, 12, forward_template(2, 0, OP_XOR));
+    k[0] = $urandom;
+    k[1] = $urandom;
+    k[2] = $urandom;
+    send_data(0, 2, 4, 1, k[0]);
+    send_data(0, 2, 11, 1, k[1]);
+    send_data(0, 2, 12, 1, k[2]);
+    wait_idle();
+    t = plan();
+    for (int i = 0; i < 3; i++) begin
+      int c;
+      c = (i == 0) ? 4 : (i == 1) ? 11 : 12;
+      a[i] = $urandom;
+      send_data(0, 2, c, 0, a[i], t + i);
+      expect_token(0, out_token(2, c, (i == 2) ? 0 : 3, alu((i == 2) ? OP_XOR : OP_SUB, a[i], k[i])),
+                   t + i + LINK_TO_LINK);
+    end
+    wait_idle(20);
+
+    // initializations naming 24, 29 and 31 are ignored, not folded onto 8, 13 and 15
+    send_template(1, 5, 1, forward_template(5, 0, OP_ADD));
+    send_template(1, 5, 2, make_template(OP_ADD, 0, 0, 1, 1, 1, 2, 0, 0, 0, 0));
+    for (int i = 0; i < 3; i++) begin
+      k[i] = $urandom;
+      send_init(1, 5, (i == 0) ? 8 : (i == 1) ? 13 : 15, 1);
+    end
+    for (int i = 0; i < 3; i++)
+      send_data(1, 5, (i == 0) ? 8 : (i == 1) ? 13 : 15, 1, k[i]);
+    wait_idle();
+    send_init(1, 5, 24, 2);
+    send_init(1, 5, 29, 2);
+    send_init(1, 5, 31, 2);
+    wait_idle();
+    t = plan();
+    for (int i = 0; i < 3; i++) begin
+      int c;
+      c = (i == 0) ? 8 : (i == 1) ? 13 : 15;
+      a[i] = $urandom;
+      send_data(1, 5, c, 0, a[i], t + i);
+      expect_token(1, out_token(5, c, 0, a[i] + k[i]), t + i + LINK_TO_LINK);
+    end
+    wait_idle(20);
+
+    // highest context at the built size
+    send_template(1, 7, 0, pass_template(7, 2));
+    send_init(1, 7, CONTEXTS - 1, 0);
+    wait_idle();
+    v = $urandom;
+    t = plan();
+    send_data(1, 7, CONTEXTS - 1, 0, v, t);
+    expect_token(1, out_token(7, CONTEXTS - 1, 2, v), t + LINK_TO_LINK);
+    wait_idle(20);
+
+    // all sixteen templates, one opcode each
+    for (int i = 0; i < TEMPLATES; i++) begin
+      send_template(0, 3, i, forward_template(3, i % 4, i[3:0]));
+      send_init(0, 3, i, i);
+      k[i] = (i >= 11 && i <= 13) ? $urandom_range(31) : $urandom;
+      send_data(0, 3, i, 1, k[i]);
+    end
+    wait_idle();
+    t = plan();
+    for (int i = 0; i < TEMPLATES; i++) begin
+      a[i] = (i == 14 && k[i][0]) ? k[i] : $urandom;
+
+      // opposite signs tell the signed compares from the unsigned ones
+      if (i >= 2 && i <= 7)
+        a[i][31] = !k[i][31];
+      if (i == 13)
+        a[i][31] = 1'b1;
+      send_data(0, 3, i, 0, a[i], t + i);
+      expect_token(0, out_token(3, i, i % 4, alu(i[3:0], a[i], k[i])), t + i + LINK_TO_LINK);
+    end
+    wait_idle(20);
+
+    // template writes naming remote tag 24 or 31 are dropped, while bit 31 is ignored
+    // and a tag field of 31 without the override bit is accepted
+    send_template(0, 2, 9, make_template(OP_PASS, 0, 0, 0, 0, 0, 0, 1, OTHER_CLUSTER, 2, 0, 1, 23));
+    send_init(0, 2, 14, 9);
+    send_template(0, 2, 9, make_template(OP_XOR, 0, 0, 0, 0, 0, 0, 1, OTHER_CLUSTER, 1, 1, 1, 24));
+    send_template(0, 2, 9, make_template(OP_XOR, 0, 0, 0, 0, 0, 0, 1, OTHER_CLUSTER, 1, 1, 1, 31));
+    wait_idle();
+    v = $urandom;
+    t = plan();
+    send_data(0, 2, 14, 0, v, t);
+    expect_token(0, out_token(2, 23, 0, v), t + LINK_TO_LINK);
+    wait_idle(20);
+    begin
+      template_t word;
+      word = make_template(OP_PASS, 0, 0, 0, 0, 0, 0, 1, OTHER_CLUSTER, 2, 1, 0, 31);
+      word.reserved = 1'b1;
+      send_template(0, 2, 9, word);
+    end
+    wait_idle();
+    w = $urandom;
+    t = plan();
+    send_data(0, 2, 14, 0, w, t);
+    expect_token(0, out_token(2, 14, 1, w), t + LINK_TO_LINK);
+    wait_idle(20);
+  endtask
+
+  // crossbar contention and order
+
+  task automatic test_contention();
+    logic [31:0] k [8][24];
+    logic [31:0] start_value [8][24];
+    int from;
+    int counts [6];
+    int total;
+
+    // six inputs to tile 5, from tiles 0..3 (contexts 4i..4i+3) and both links
+    send_template(1, 5, 0, pass_template(5, 0));
+    for (int c = 0; c < 18; c++)
+      send_init(1, 5, c, 0);
+    for (int i = 0; i < 4; i++) begin
+      send_template(0, i, 0, generator_template(OP_ADD, CLUSTER_ID, 5, 0));
+      for (int j = 0; j < 4; j++) begin
+        k[i][4 * i + j] = $urandom | 1;
+        start_value[i][4 * i + j] = $urandom;
+        send_init(0, i, 4 * i + j, 0);
+        send_data(0, i, 4 * i + j, 1, k[i][4 * i + j]);
+      end
+    end
+    wait_idle();
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < 4; j++)
+        send_data(0, i, 4 * i + j, 0, start_value[i][4 * i + j]);
+    for (int n = 0; n < 150; n++)
+      for (int l = 0; l < 2; l++) begin
+        logic [31:0] v;
+        v = $urandom;
+        send_data(l, 5, 16 + l, 0, v);
+        expect_token(1, out_token(5, 16 + l, 0, v));
+      end
+    from = plan(60);
+    tick(600);
+    for (int i = 0; i < 4; i++)
+      send_template(0, i, 0, stop_template());
+    wait_idle(60);
+
+    for (int i = 0; i < 6; i++)
+      counts[i] = 0;
+    total = 0;
+    for (int n = 0; n < got_token[1].size(); n++) begin
+      token_t seen;
+      seen = got_token[1][n];
+      if (got_cycle[1][n] >= from && got_cycle[1][n] < from + 480) begin
+        counts[(seen.tag < 16) ? seen.tag / 4 : seen.tag - 12]++;
+        total++;
+      end
+    end
+    $display("tile 5 output, 480 cycles: %0d tokens, by input %0d %0d %0d %0d %0d %0d",
+             total, counts[0], counts[1], counts[2], counts[3], counts[4], counts[5]);
+    if (total != 480)
+      fail($sformatf("tile 5 crossbar output carried %0d tokens in 480 cycles", total));
+    for (int i = 0; i < 6; i++)
+      if (counts[i] < 78 || counts[i] > 82)
+        fail($sformatf("input %0d got %0d of 480 grants to tile 5", i, counts[i]));
+
+    // each generator stream is consecutive, and its last value is the accumulator
+    for (int i = 0; i < 4; i++) begin
+      send_template(0, i, 0, pass_template(i, 2));
+      for (int j = 0; j < 4; j++) begin
+        int c;
+        int n;
+        c = 4 * i + j;
+        n = 0;
+        for (int m = 0; m < got_token[1].size(); m++) begin
+          token_t seen;
+          seen = got_token[1][m];
+          if (seen.pe == 5 && seen.tag == c)
+            n++;
+        end
+        for (int m = 1; m <= n; m++)
+          expect_token(1, out_token(5, c, 0, repeat_op(OP_ADD, start_value[i][c], k[i][c], m)));
+        expect_token(0, out_token(i, c, 2, repeat_op(OP_ADD, start_value[i][c], k[i][c], n)));
+        if (n < 20)
+          fail($sformatf("tile %0d context %0d sent only %0d tokens", i, c, n));
+      end
+    end
+    wait_idle(40);
+    check_outputs();
+
+    // four tiles to each link output, contexts 20..23
+    for (int p = 0; p < TILES; p++) begin
+      send_template(link_of_tile(p), p, 1, generator_template(OP_SUB, OTHER_CLUSTER, p, 1));
+      for (int c = 20; c < 24; c++) begin
+        k[p][c] = $urandom | 1;
+        start_value[p][c] = $urandom;
+        send_init(link_of_tile(p), p, c, 1);
+        send_data(link_of_tile(p), p, c, 1, k[p][c]);
+      end
+    end
+    wait_idle();
+    for (int p = 0; p < TILES; p++)
+      for (int c = 20; c < 24; c++)
+        send_data(link_of_tile(p), p, c, 0, start_value[p][c]);
+    from = plan(60);
+    tick(500);
+    for (int p = 0; p < TILES; p++)
+      send_template(0, p, 1, stop_template());
+    wait_idle(60);
+
+    for (int l = 0; l < 2; l++) begin
+      int share [4];
+      for (int i = 0; i < 4; i++)
+        share[i] = 0;
+      for (int n = 0; n < got_token[l].size(); n++) begin
+        token_t seen;
+        seen = got_token[l][n];
+        if (got_cycle[l][n] >= from && got_cycle[l][n] < from + 400 && seen.slot == 1)
+          share[seen.pe % 4]++;
+      end
+      $display("link_out%0d, 400 cycles: by tile %0d %0d %0d %0d", l, share[0], share[1], share[2], share[3]);
+      for (int i = 0; i < 4; i++)
+        if (share[i] < 98 || share[i] > 102)
+          fail($sformatf("tile %0d got %0d of 400 grants to link_out%0d", 4 * l + i, share[i], l));
+    end
+    for (int p = 0; p < TILES; p++) begin
+      send_template(0, p, 1, pass_template(p, 3));
+      for (int c = 20; c < 24; c++) begin
+        int n;
+        n = 0;
+        for (int m = 0; m < got_token[link_of_tile(p)].size(); m++) begin
+          token_t seen;
+          seen = got_token[link_of_tile(p)][m];
+          if (seen.pe == p && seen.tag == c && seen.slot == 1)
+            n++;
+        end
+        for (int m = 1; m <= n; m++)
+          expect_token(link_of_tile(p), out_token(p, c, 1, repeat_op(OP_SUB, start_value[p][c], k[p][c], m)));
+        expect_token(link_of_tile(p), out_token(p, c, 3, repeat_op(OP_SUB, start_value[p][c], k[p][c], n)));
+      end
+    end
+    wait_idle(40);
+  endtask
+
+  // back-pressure
+
+  task automatic test_backpressure();
+    logic [31:0] k [8];
+    logic [31:0] start_value [8];
+    logic [31:0] v;
+    int start;
+    int stop;
+    int rewrite;
+    int release_at;
+    int generated [2];
+    int local_ops;
+
+    // tile 0 holds a generator (context 0), four local accumulators (1..4) and a forwarder
+    // to tile 6 (5), tile 1 a generator (0) and tile 6 a forwarder to link_out1 (6)
+    send_template(0, 0, 0, generator_template(OP_ADD, OTHER_CLUSTER, 0, 0));
+    send_template(0, 0, 1, accumulate_template(OP_ADD));
+    send_template(0, 0, 2, make_template(OP_PASS, 0, 0, 0, 0, 0, 0, 1, CLUSTER_ID, 6, 0, 1, 6));
+    send_template(0, 1, 0, generator_template(OP_ADD, OTHER_CLUSTER, 1, 0));
+    send_template(1, 6, 0, pass_template(6, 1));
+    send_init(0, 0, 0, 0);
+    for (int c = 1; c <= 4; c++)
+      send_init(0, 0, c, 1);
+    send_init(0, 0, 5, 2);
+    send_init(0, 1, 0, 0);
+    send_init(1, 6, 6, 0);
+    for (int c = 0; c <= 5; c++) begin
+      k[c] = $urandom | 1;
+      start_value[c] = $urandom;
+    end
+    for (int c = 0; c <= 4; c++)
+      send_data(0, 0, c, 1, k[c]);
+    send_data(0, 1, 0, 1, k[5]);
+    wait_idle();
+
+    start = plan();
+    for (int c = 0; c <= 4; c++)
+      send_data(0, 0, c, 0, start_value[c], start + c);
+    send_data(1, 1, 0, 0, start_value[5], start);
+
+    // a token behind the blocked head of tile 0
+    v = $urandom;
+    send_data(0, 0, 5, 0, v, start + 100);
+
+    stop = start + 300;
+    send_template(1, 0, 0, stop_template(), stop);
+    send_template(1, 1, 0, stop_template(), stop + 1);
+    rewrite = start + 400;
+    send_template(1, 0, 1, pass_template(0, 1), rewrite);
+    release_at = rewrite + 40;
+    wait_until(release_at);
+    if (got_token[0].size() != 0)
+      fail("link_out0 sent while its credits were withheld");
+    if (got_token[1].size() != 0)
+      fail("token behind the blocked head left before the link was released");
+    out_hold[0] = 0;
+    wait_idle(80);
+
+    // generator streams, then the local accumulators and the count of issues
+    for (int g = 0; g < 2; g++) begin
+      generated[g] = 0;
+      for (int n = 0; n < got_token[0].size(); n++) begin
+        token_t seen;
+        seen = got_token[0][n];
+        if (seen.pe == g && seen.tag == 0)
+          generated[g]++;
+      end
+      for (int m = 1; m <= generated[g]; m++)
+        expect_token(0, out_token(g, 0, 0, repeat_op(OP_ADD, start_value[g == 0 ? 0 : 5], k[g == 0 ? 0 : 5], m)),
+                     -1, release_at);
+    end
+    $display("generators sent %0d and %0d tokens before blocking", generated[0], generated[1]);
+    if (generated[0] < 4 || generated[1] < 4)
+      fail("a generator sent fewer than 4 tokens into the blocked link");
+    expect_token(1, out_token(6, 6, 1, v), -1, release_at);
+
+    local_ops = 0;
+    for (int c = 1; c <= 4; c++) begin
+      int n;
+      n = -1;
+      for (int m = 0; m < got_token[0].size(); m++) begin
+        token_t seen;
+        seen = got_token[0][m];
+        if (seen.pe == 0 && seen.tag == c && seen.slot == 1) begin
+          n = count_ops(OP_ADD, start_value[c], k[c], seen.value, 1000);
+          expect_token(0, seen, -1, release_at);
+        end
+      end
+      if (n < 0)
+        fail($sformatf("tile 0 context %0d: no readable accumulator", c));
+      else
+        local_ops += n;
+    end
+    $display("tile 0 issued %0d operations in %0d cycles while blocked",
+             local_ops + generated[0], rewrite + CONFIG_APPLY - start - LINK_TO_ISSUE);
+    if (local_ops + generated[0] != rewrite + CONFIG_APPLY - start - LINK_TO_ISSUE)
+      fail($sformatf("tile 0 issued %0d operations in %0d cycles with a blocked head",
+                     local_ops + generated[0], rewrite + CONFIG_APPLY - start - LINK_TO_ISSUE));
+    check_outputs();
+
+    // tile 2 sends every cycle for 1,000 cycles at full credit rate
+    send_template(0, 2, 0, generator_template(OP_ADD, OTHER_CLUSTER, 2, 3));
+    for (int c = 8; c < 12; c++) begin
+      k[c - 8] = $urandom | 1;
+      start_value[c - 8] = $urandom;
+      send_init(0, 2, c, 0);
+      send_data(0, 2, c, 1, k[c - 8]);
+    end
+    wait_idle();
+    start = plan();
+    for (int c = 8; c < 12; c++)
+      send_data(0, 2, c, 0, start_value[c - 8], start + c - 8);
+    stop = start + 1020;
+    send_template(0, 2, 0, stop_template(), stop);
+    wait_idle(40);
+    begin
+      int first;
+      int run;
+      int longest;
+      int previous;
+      first = got_token[0].size();
+      longest = 0;
+      run = 0;
+      previous = -2;
+      for (int n = 0; n < got_token[0].size(); n++) begin
+        token_t seen;
+        seen = got_token[0][n];
+        if (seen.pe == 2 && seen.slot == 3) begin
+          run = (got_cycle[0][n] == previous + 1) ? run + 1 : 1;
+          previous = got_cycle[0][n];
+          if (run > longest)
+            longest = run;
+        end
+      end
+      $display("tile 2 sent on %0d consecutive cycles", longest);
+      if (longest < 1000)
+        fail($sformatf("tile 2 sent on only %0d consecutive cycles", longest));
+    end
+    for (int c = 8; c < 12; c++) begin
+      int n;
+      n = 0;
+      for (int m = 0; m < got_token[0].size(); m++) begin
+        token_t seen;
+        seen = got_token[0][m];
+        if (seen.pe == 2 && seen.tag == c && seen.slot == 3)
+          n++;
+      end
+      for (int m = 1; m <= n; m++)
+        expect_token(0, out_token(2, c, 3, repeat_op(OP_ADD, start_value[c - 8], k[c - 8], m)));
+    end
+  endtask
+
+  // collision outcomes
+
+  task automatic test_collision();
+    int t;
+    int apply;
+    logic [31:0] k;
+    logic [31:0] k2;
+    logic [31:0] v;
+    logic [31:0] w;
+
+    // 1: token and local result to one slot at one edge
+    send_template(0, 1, 4, make_template(OP_ADD, 0, 0, 1, 1, 1, 2, 0, 0, 0, 0));
+    send_init(0, 1, 5, 4);
+    k = $urandom;
+    send_data(0, 1, 5, 1, k);
+    wait_idle();
+    v = $urandom;
+    w = $urandom;
+    t = plan();
+    send_data(0, 1, 5, 0, v, t);
+    send_data(0, 1, 5, 2, w, t + LINK_TO_ISSUE);
+    wait_idle();
+    t = plan();
+    send_template(0, 1, 4, make_template(OP_PASS, 2, 0, 2, 0, 0, 0, 1, OTHER_CLUSTER, 1, 0), t);
+    expect_token(0, out_token(1, 5, 0, v + k), t + CONFIG_APPLY + 1 + ISSUE_TO_LINK);
+    wait_idle(20);
+
+    // 2: a token lands at the edge that ends the issue of its slot
+    send_template(0, 2, 4, pass_template(2, 0));
+    send_init(0, 2, 6, 4);
+    wait_idle();
+    v = $urandom;
+    w = $urandom;
+    t = plan();
+    send_data(0, 2, 6, 0, v, t);
+    send_data(0, 2, 6, 0, w, t + 1);
+    expect_token(0, out_token(2, 6, 0, v), t + LINK_TO_LINK);
+    expect_token(0, out_token(2, 6, 0, w), t + 1 + LINK_TO_LINK);
+    wait_idle(20);
+
+    // 3: a token for a present slot overwrites it
+    send_template(0, 3, 4, make_template(OP_SUB, 0, 0, 1, 0, 0, 0, 1, OTHER_CLUSTER, 3, 0));
+    send_init(0, 3, 7, 4);
+    wait_idle();
+    t = plan();
+    send_data(0, 3, 7, 0, $urandom, t);
+    v = $urandom;
+    w = $urandom;
+    send_data(0, 3, 7, 0, v, t + 1);
+    send_data(0, 3, 7, 1, w, t + 2);
+    expect_token(0, out_token(3, 7, 0, v - w), t + 2 + LINK_TO_LINK);
+    wait_idle(20);
+
+    // 4: tokens for an inactive context, and one landing in the apply cycle of its initialization
+    send_template(1, 4, 4, pass_template(4, 0));
+    wait_idle();
+    send_data(1, 4, 8, 0, $urandom);
+    t = plan();
+    send_init(0, 4, 9, 4, t);
+    send_data(1, 4, 9, 0, $urandom, t);
+    v = $urandom;
+    send_data(1, 4, 9, 0, v, t + 1);
+    expect_token(1, out_token(4, 9, 0, v), t + 1 + LINK_TO_LINK);
+    wait_idle(30);
+    check_outputs();
+
+    // 5a: template rewrite applied in cycle A. context 10 issues up to A-1 with the old
+    // template and from A+1 with the new one, and context 11 issues in A
+    send_template(1, 5, 6, forward_template(5, 0, OP_ADD));
+    send_template(1, 5, 7, forward_template(5, 1, OP_XOR));
+    send_init(1, 5, 10, 6);
+    send_init(1, 5, 11, 7);
+    k = $urandom;
+    k2 = $urandom;
+    send_data(1, 5, 10, 1, k);
+    send_data(1, 5, 11, 1, k2);
+    wait_idle();
+    apply = plan(20);
+    send_template(1, 5, 6, forward_template(5, 2, OP_SUB), apply - CONFIG_APPLY);
+    for (int land = apply - 5; land <= apply + 3; land++) begin
+      v = $urandom;
+      if (land == apply - 1) begin
+        send_data(0, 5, 11, 0, v, land - 3);
+        expect_token(1, out_token(5, 11, 1, v ^ k2), apply + ISSUE_TO_LINK);
+      end else begin
+        send_data(0, 5, 10, 0, v, land - 3);
+        if (land < apply)
+          expect_token(1, out_token(5, 10, 0, v + k), land + 1 + ISSUE_TO_LINK);
+        else
+          expect_token(1, out_token(5, 10, 2, v - k), land + 1 + ISSUE_TO_LINK);
+      end
+    end
+    wait_idle(20);
+
+    // 5b: one token per cycle through the apply cycle. the token that lands
+    // at A-1 waits through A and is overwritten by the one landing at A
+    send_template(1, 6, 8, forward_template(6, 0, OP_ADD));
+    send_init(1, 6, 12, 8);
+    k = $urandom;
+    send_data(1, 6, 12, 1, k);
+    wait_idle();
+    apply = plan(20);
+    send_template(1, 6, 8, forward_template(6, 3, OP_XOR), apply - CONFIG_APPLY);
+    for (int land = apply - 4; land <= apply + 2; land++) begin
+      v = $urandom;
+      send_data(0, 6, 12, 0, v, land - 3);
+      if (land < apply - 1)
+        expect_token(1, out_token(6, 12, 0, v + k), land + 1 + ISSUE_TO_LINK);
+      else if (land >= apply)
+        expect_token(1, out_token(6, 12, 3, v ^ k), land + 1 + ISSUE_TO_LINK);
+    end
+    wait_idle(20);
+
+    // 6: initialization of a running accumulator. a result written after the
+    // apply edge sets presence again, and one written at the apply edge does not
+    send_template(0, 7, 9, accumulate_template(OP_ADD));
+    send_template(0, 7, 10, pass_template(7, 0));
+    send_init(0, 7, 14, 9);
+    send_init(0, 7, 15, 9);
+    k = $urandom;
+    k2 = $urandom;
+    send_data(0, 7, 14, 1, k);
+    send_data(0, 7, 15, 1, k2);
+    wait_idle();
+    v = $urandom;
+    t = plan();
+    send_data(1, 7, 14, 0, v, t);
+    send_init(1, 7, 14, 10, t + 15);
+    expect_token(1, out_token(7, 14, 0, v + 4 * k), t + 18 + 2 + ISSUE_TO_LINK);
+    wait_idle(30);
+    v = $urandom;
+    t = plan();
+    send_data(1, 7, 15, 0, v, t);
+    send_init(1, 7, 15, 10, t + 12);
+    wait_idle(30);
+    w = $urandom;
+    t = plan();
+    send_data(1, 7, 15, 0, w, t);
+    expect_token(1, out_token(7, 15, 0, w), t + LINK_TO_LINK);
+    wait_idle(20);
+
+    // 8: configuration at both link heads, one per cycle, alternating
+    begin
+      int from;
+      int pulses [2][$];
+      from = cycle;
+      for (int i = 4; i < 16; i++) begin
+        send_template(0, 0, i, pass_template(0, i % 4));
+        send_template(1, 4, i, pass_template(4, i % 4));
+      end
+      send_init(0, 0, 20, 15);
+      send_init(1, 4, 20, 15);
+      wait_idle(20);
+      for (int l = 0; l < 2; l++)
+        for (int i = 0; i < in_credit_log[l].size(); i++)
+          if (in_credit_log[l][i] >= from && in_credit_log[l][i] < from + 40)
+            pulses[l].push_back(in_credit_log[l][i]);
+      for (int l = 0; l < 2; l++) begin
+        if (pulses[l].size() != 13)
+          fail($sformatf("link_in%0d: %0d credits for 13 configuration packets", l, pulses[l].size()));
+        for (int i = 1; i < pulses[l].size() - 1; i++)
+          if (pulses[l][i] != pulses[l][i - 1] + 2)
+            fail($sformatf("link_in%0d credits in cycles %0d and %0d with both heads configuration",
+                           l, pulses[l][i - 1], pulses[l][i]));
+      end
+      for (int i = 0; i < pulses[0].size(); i++)
+        for (int j = 0; j < pulses[1].size(); j++)
+          if (pulses[0][i] == pulses[1][j] && i < pulses[0].size() - 1 && j < pulses[1].size() - 1)
+            fail($sformatf("decoder took two packets in cycle %0d", pulses[0][i] - 1));
+      v = $urandom;
+      w = $urandom;
+      t = plan();
+      send_data(0, 0, 20, 0, v, t);
+      send_data(1, 4, 20, 0, w, t);
+      expect_token(0, out_token(0, 20, 3, v), t + LINK_TO_LINK);
+      expect_token(1, out_token(4, 20, 3, w), t + LINK_TO_LINK);
+      wait_idle(20);
+    end
+  endtask
+
+  // second review cases
+
+  task automatic test_review();
+    int t;
+    logic [31:0] v;
+    logic [31:0] k;
+    bit sends;
+
+    // c: tokens for contexts never initialized after reset
+    send_template(0, 1, 0, pass_template(1, 0));
+    send_template(0, 1, 1, pass_template(1, 1));
+    wait_idle();
+    for (int c = 0; c < 4; c++) begin
+      send_data(0, 1, c, 0, $urandom);
+      send_data(0, 1, c, 1, $urandom);
+    end
+    send_data(0, 1, CONTEXTS - 1, 0, $urandom);
+    wait_idle(40);
+    check_outputs();
+    if (got_token[0].size() != 0)
+      fail("an uninitialized context sent a token");
+    send_init(0, 1, 0, 0);
+    wait_idle();
+    v = $urandom;
+    t = plan();
+    send_data(0, 1, 0, 0, v, t);
+    expect_token(0, out_token(1, 0, 0, v), t + LINK_TO_LINK);
+    wait_idle(20);
+
+    // a: acc = acc + x with acc kept and written back to its own slot
+    send_template(0, 2, 3, make_template(OP_ADD, 0, 1, 1, 0, 1, 0, 1, OTHER_CLUSTER, 2, 0));
+    send_init(0, 2, 4, 3);
+    wait_idle();
+    t = plan();
+    send_data(0, 2, 4, 0, 32'd10, t);
+    send_data(0, 2, 4, 1, 32'd1, t + 2);
+    send_data(0, 2, 4, 1, 32'd2, t + 3);
+    expect_token(0, out_token(2, 4, 0, 32'd11), t + 2 + LINK_TO_LINK);
+    expect_token(0, out_token(2, 4, 0, 32'd13), t + 2 + LINK_TO_LINK + 4);
+    wait_idle(30);
+
+    // b: the template changes whether the operation sends, in the cycle after its grant
+    k = $urandom;
+    send_template(0, 3, 6, forward_template(3, 0, OP_ADD));
+    send_init(0, 3, 5, 6);
+    send_data(0, 3, 5, 1, k);
+    wait_idle();
+    sends = 1;
+    t = plan(10);
+    for (int event_index = 0; event_index < 16; event_index++) begin
+      int land;
+      land = t + 8 * event_index;
+      v = $urandom;
+      send_data(0, 3, 5, 0, v, land - 3);
+      send_template(1, 3, 6, sends ? make_template(OP_ADD, 0, 0, 1, 1, 1, 2, 0, 0, 0, 0)
+                                   : forward_template(3, 0, OP_ADD), land - 1);
+      if (sends)
+        expect_token(0, out_token(3, 5, 0, v + k), land + 1 + ISSUE_TO_LINK);
+      sends = !sends;
+    end
+    wait_idle(20);
+    t = plan();
+    for (int i = 0; i < 12; i++) begin
+      v = $urandom;
+      send_data(0, 3, 5, 0, v, t + i);
+      expect_token(0, out_token(3, 5, 0, v + k), t + i + LINK_TO_LINK);
+    end
+    wait_idle(20);
+  endtask
+
+  // reset in mid-traffic
+
+  task automatic test_reset();
+    int offsets [5] = '{2, -2, 0, 1, -1};
+    foreach (offsets[i]) begin
+      int from;
+      int reset_end;
+      int t;
+      int count;
+
+      // random state from a part of the peak workload
+      feed_model = 1;
+      peak_configure();
+      wait_idle(0);
+      count = $urandom_range(40, 200);
+      t = plan(8);
+      peak_inject(t, count);
+      wait_until(t + $urandom_range(count + 40));
+
+      pulse_reset(offsets[i], from, reset_end);
+      feed_model = 0;
+      $display("reset: rst_n low in cycles %0d..%0d, cluster released in %0d, router in %0d",
+               from, from + RESET_MIN - 1, reset_end, reset_end + offsets[i]);
+
+      // first send in the cycle after the first grant. contexts 3 of tile 6 and
+      // 2 of tile 1 held state before the reset and must drop their tokens now
+      wait_until(router_reset_until);
+      t = reset_end + LINK_GRANT_DELAY + 1;
+      send_template(0, 1, 0, pass_template(1, 0), t);
+      send_init(0, 1, 2, 0, t + 1);
+      send_data(1, 6, 3, 0, $urandom, t);
+      send_data(1, 6, 3, 1, $urandom, t + 1);
+      send_template(1, 6, 0, pass_template(6, 2), t + 2);
+      send_init(1, 6, 3, 0, t + 3);
+      for (int n = 0; n < 12; n++) begin
+        logic [31:0] v;
+        v = $urandom;
+        send_data(0, 1, 2, 0, v, t + 2 + n);
+        expect_token(0, out_token(1, 2, 0, v), t + 2 + n + LINK_TO_LINK);
+        v = $urandom;
+        send_data(1, 6, 3, 0, v, t + 4 + n);
+        expect_token(1, out_token(6, 3, 2, v), t + 4 + n + LINK_TO_LINK);
+      end
+      wait_idle(30);
+      check_link_grants(from + 3, reset_end, reset_end + LINK_GRANT_DELAY + 2);
+      check_outputs();
+      check_idle_credits();
+    end
+  endtask
+
+  // run
+
+  initial begin
+    string test;
+    int seed;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "peak_workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    model = new(CLUSTER_ID);
+    router_init();
+    if (test == "backpressure")
+      out_hold[0] = 1;
+
+    // the router may return a link_out credit one or two edges after taking a token
+    if (test != "peak_workload" && test != "backpressure")
+      for (int l = 0; l < 2; l++)
+        out_credit_delay[l] = $urandom_range(1, 2);
+
+    power_up();
+    check_link_grants(4, reset_until + 2, reset_until + 2 + LINK_GRANT_DELAY + 2);
+
+    case (test)
+      "peak_workload": test_peak_workload();
+      "accumulate": test_accumulate();
+      "latency": test_latency();
+      "config": test_config();
+      "contention": test_contention();
+      "backpressure": test_backpressure();
+      "collision": test_collision();
+      "review": test_review();
+      "reset": test_reset();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    wait_idle(30);
+    check_outputs();
+    check_missing();
+    check_idle_credits();
+    $display("test %s: %0d cycles, %0d tokens out", test, cycle, got_token[0].size() + got_token[1].size());
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+      $error("%0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
