@@ -10,6 +10,7 @@
     "rtl/dfc_tile_context.v",
     "rtl/dfc_tile_frame.v",
     "rtl/dfc_tile_template.v",
+    "rtl/dfc_tile_credit_select.v",
     "rtl/dfc_tile_output.v",
     "rtl/dfc_tile.v"
   ],
@@ -55,7 +56,9 @@
       "+test=collision +seed=7",
       "+test=review +seed=8",
       "+test=reset +seed=9",
-      "+test=reset +seed=10"
+      "+test=reset +seed=10",
+      "+test=sweep +seed=11",
+      "+test=order +seed=12"
     ],
     "seconds": 10
   },

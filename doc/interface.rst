@@ -500,7 +500,12 @@ a port register, loaded from the sender at every edge, and a two-entry FIFO
 behind it. The head is the oldest FIFO entry, or the port register when the
 FIFO is empty. A head that is granted is removed at that edge. A valid token
 in the port register that was not removed moves into the FIFO at the same
-edge. The sender's credits guarantee room.
+edge when the FIFO has room.
+
+When the FIFO is full and its head is not removed, the port register holds
+its token instead of loading. The sender has used all three credits in that
+case, so no token arrives at that edge. Without the hold, the third token of
+a blocked input would be lost.
 
 The credit register of an input is set for one cycle after each edge that
 removes a head. After reset it also carries three grant pulses. Tile inputs

@@ -600,3 +600,48 @@ acc = acc op k with k kept. Both runs must reach the throughput target.
 Sign-off uses ``signoff/dfc_tile.toml`` and ``signoff/dfc_cluster.toml`` with
 the modes func and shift. The tile is verified in place by the cluster
 testbench.
+
+Protocol model checking
+-----------------------
+
+The link protocol and the crossbar input pipeline are model-checked with
+Murphi models run by rumur (``make model``). Each model runs in under five
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Scope
+     - Properties
+   * - Link
+     - One link in each direction between the cluster and the router: sender
+       credit counter and output register, receiver port register, two-entry
+       buffer with bypass and credit register, grant pulses after reset, one
+       reset pulse during traffic with the router's entry and release skewed
+       by up to 2 cycles either way
+     - No token without room, no credit count above 3, no grant merged with
+       a return, exactly 3 credits held once the link is idle, tokens in
+       order, no deadlock
+   * - Pipeline
+     - Link input 8 cycle by cycle: port register, buffer, bypass, credit
+       register, and both the decoder path and the data path to one tile
+     - Configuration and data take effect in the order sent, never two at one
+       edge, no overflow, no lost credit, no deadlock
+
+The link model leaves out token values and routing, and treats contention as
+a free choice of taken or not taken in each cycle. The router's input is
+assumed to be built like the cluster's link input. The pipeline model leaves
+out reset skew, which the link model covers, and the other crossbar inputs
+appear only as a head that is not granted.
+
+The first run of the link model showed that a port register loaded at every
+edge loses the third token of a blocked input, so the port register holds
+while the buffer is full (see the interface specification, Crossbar inputs).
+The models also fix three rules that the interface specification states: the
+link grant delay of 4 cycles must be at least the router's release skew
+(delays of 4 tolerate a skew of up to 4, and fail at 5), the three grant
+pulses must fall in consecutive cycles so that no grant merges with the first
+returned credit, and the router's credit counter must be reset with the
+cluster. Each property is seen to fail on a broken variant kept under
+``tests/cases/protocol``.

@@ -1,4 +1,4 @@
-include = "signoff/dfc_cluster.limits.toml"
+include = ["signoff/dfc_cluster.limits.toml", "flow/dfc_cluster/dfc_cluster_bumps.toml"]
 design = "design.json"
 
 [files]

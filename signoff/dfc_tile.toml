@@ -14,6 +14,23 @@ sdc = ["constraints/dfc_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/dfc_tile_shift.sdc"]
 
+# port budgets of the partition: every port is registered within 150 ps of its pin
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.926]
+output_ns = [0.0, 0.926]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.926]
+output_ns = [0.0, 0.926]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1521,6 +1521,365 @@ module dfc_cluster_tb;
     end
   endtask
 
+  // model-checked sweeps
+
+  // a burst from many contexts can leave the tiles long after its last packet went in
+  task automatic wait_drained(int extra = 12);
+    int limit;
+    wait_idle(extra);
+    limit = cycle + 400;
+    while (cycle < limit && (got_token[0].size() < expected[0].size() || got_token[1].size() < expected[1].size()))
+      tick();
+    tick(extra);
+  endtask
+
+  function automatic void expect_model(int stream = -1);
+    if (model.run() < 0)
+      fail("model did not settle");
+    for (int l = 0; l < 2; l++)
+      while (model.link_out[l].size() > 0)
+        expect_token(l, model.link_out[l].pop_front(), -1, -1, stream);
+  endfunction
+
+  // each tile takes all of its traffic from one link, so its packets and tokens keep their order
+  function automatic void drive_template(int p, int index, template_t word, int stream = -1);
+    send(link_of_tile(p), template_packet(p, index, word));
+    expect_model(stream);
+  endfunction
+
+  function automatic void drive_init(int p, int context_index, int pointer);
+    send(link_of_tile(p), init_packet(p, context_index, pointer, $urandom));
+    expect_model();
+  endfunction
+
+  function automatic void drive_data(int p, int tag, int slot, logic [31:0] value, int stream = -1);
+    send(link_of_tile(p), data_token($urandom_range(63), p, tag, slot, value));
+    expect_model(stream);
+  endfunction
+
+  function automatic int context_stream(int p, int c);
+    return 65536 + 32 * p + c;
+  endfunction
+
+  function automatic template_t readout_template(int p, int slot);
+    return make_template(OP_PASS, slot, 0, slot, 0, 0, 0, 1, OTHER_CLUSTER, p, slot);
+  endfunction
+
+  // every slot that is present is sent out once, with the context as tag
+  task automatic read_back();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int index = 0; index < TEMPLATES; index++)
+        for (int p = 0; p < TILES; p++)
+          drive_template(p, index, readout_template(p, slot));
+      wait_drained();
+    end
+  endtask
+
+  // token and local writes to every slot. the rewrites after the first slot
+  // reload every context in place, and a context that keeps its old copy waits
+  // for the wrong slot
+  function automatic template_t slot_template(int p, int slot);
+    logic [3:0] opcodes [4] = '{OP_ADD, OP_SUB, OP_XOR, OP_ADD};
+    return make_template(opcodes[slot], (slot + 1) % SLOTS, 0, slot, 0, 1, slot, 1, OTHER_CLUSTER, p, slot);
+  endfunction
+
+  task automatic sweep_slots();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int index = 0; index < TEMPLATES; index++)
+        for (int p = 0; p < TILES; p++)
+          drive_template(p, index, slot_template(p, slot));
+      if (slot == 0)
+        for (int c = 0; c < CONTEXTS; c++)
+          for (int p = 0; p < TILES; p++)
+            drive_init(p, c, c % TEMPLATES);
+      wait_drained();
+
+      // accumulator first, then two inputs, the second adding to the local result
+      for (int step = 0; step < 3; step++) begin
+        for (int c = 0; c < CONTEXTS; c++)
+          for (int p = 0; p < TILES; p++)
+            drive_data(p, c, (step == 0) ? slot : (slot + 1) % SLOTS, $urandom);
+        wait_drained();
+      end
+    end
+    read_back();
+  endtask
+
+  // random template words, then their complements, so that every stored bit is
+  // used at both values. a word whose firing refills both of its sources would
+  // fire forever and is drawn again
+  function automatic bit refires(template_t word);
+    bit present [SLOTS];
+    bit keep_a;
+    bit keep_b;
+    keep_a = word.keep_a && !(word.local_enable && word.local_slot == word.src_a);
+    keep_b = word.keep_b && !(word.local_enable && word.local_slot == word.src_b);
+    for (int s = 0; s < SLOTS; s++)
+      present[s] = 1;
+    if (!keep_a)
+      present[word.src_a] = 0;
+    if (!keep_b)
+      present[word.src_b] = 0;
+    if (word.local_enable)
+      present[word.local_slot] = 1;
+    return present[word.src_a] && present[word.src_b];
+  endfunction
+
+  // the tag override stays on and both tags stay below 24
+  function automatic template_t complement(template_t word);
+    template_t flipped;
+    flipped = ~word;
+    flipped.remote_enable = 1;
+    flipped.tag_override = 1;
+    return flipped;
+  endfunction
+
+  function automatic template_t random_word();
+    template_t word;
+    do begin
+      word = $urandom;
+      word.remote_enable = 1;
+      word.tag_override = 1;
+      word.remote_tag[4:3] = $urandom_range(1, 2);
+    end while (word.remote_cluster == CLUSTER_ID || word.remote_cluster == ~CLUSTER_ID
+               || refires(word) || refires(complement(word)));
+    return word;
+  endfunction
+
+  // contexts 16..23 share entries 8..15 with 8..15. after the first pass every
+  // context is named again by a later initialization of another pointer: 16..23
+  // name 0..7, and the ignored indices 24..31 name 8..15
+  function automatic int word_pointer(int c, int pass);
+    return (c < 16) ? c : 8 + (c - 16 + 3 * pass) % 8;
+  endfunction
+
+  task automatic sweep_templates();
+    template_t words [TILES][TEMPLATES];
+    int order [TILES][CONTEXTS][SLOTS];
+
+    for (int p = 0; p < TILES; p++)
+      for (int index = 0; index < TEMPLATES; index++)
+        words[p][index] = random_word();
+
+    // entries are written downwards in the first pass and upwards in the second,
+    // so a write that also lands in another entry is not hidden by a later one
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < TEMPLATES; n++)
+        for (int p = 0; p < TILES; p++) begin
+          int index;
+          index = pass ? n : TEMPLATES - 1 - n;
+          drive_template(p, index, pass ? complement(words[p][index]) : words[p][index]);
+        end
+      for (int c = 0; c < CONTEXTS; c++)
+        for (int p = 0; p < TILES; p++)
+          drive_init(p, c, word_pointer(c, pass));
+      for (int c = 16; c < 32; c++)
+        for (int p = 0; p < TILES; p++)
+          drive_init(p, c, (c < CONTEXTS) ? word_pointer(c, pass) : (c + 1) % TEMPLATES);
+      wait_drained();
+
+      // sources last, so that a local result in another slot is not overwritten
+      for (int p = 0; p < TILES; p++)
+        for (int c = 0; c < CONTEXTS; c++) begin
+          template_t word;
+          int n;
+          word = model.templates[p][model.pointer[p][c]];
+          n = 0;
+          for (int s = 0; s < SLOTS; s++)
+            if (s != word.src_a && s != word.src_b)
+              order[p][c][n++] = s;
+          order[p][c][n++] = word.src_a;
+          if (word.src_b != word.src_a)
+            order[p][c][n++] = word.src_b;
+          while (n < SLOTS)
+            order[p][c][n++] = -1;
+        end
+      for (int step = 0; step < SLOTS; step++) begin
+        for (int c = 0; c < CONTEXTS; c++)
+          for (int p = 0; p < TILES; p++)
+            if (order[p][c][step] >= 0)
+              drive_data(p, c, order[p][c][step], $urandom, context_stream(p, c));
+        wait_drained();
+      end
+
+      // refill the consumed sources one at a time
+      for (int step = 0; step < 2; step++) begin
+        for (int c = 0; c < CONTEXTS; c++)
+          for (int p = 0; p < TILES; p++) begin
+            template_t word;
+            word = model.templates[p][model.pointer[p][c]];
+            if (!model.presence[p][c][word.src_a])
+              drive_data(p, c, word.src_a, $urandom, context_stream(p, c));
+            else if (!model.presence[p][c][word.src_b])
+              drive_data(p, c, word.src_b, $urandom, context_stream(p, c));
+          end
+        wait_drained();
+      end
+      read_back();
+      check_outputs();
+    end
+  endtask
+
+  // every opcode in every tile, with each shift amount on each of the shifts
+  task automatic sweep_alu();
+    int shift_entry [8] = '{OP_SLL, OP_SRL, OP_SRA, OP_SLL, OP_SRL, OP_SRA, OP_SLL, OP_SRL};
+    int pointer [CONTEXTS];
+    int share_index [CONTEXTS];
+    int share_count [TEMPLATES];
+
+    for (int index = 0; index < TEMPLATES; index++)
+      share_count[index] = 0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      pointer[c] = (c < TEMPLATES) ? c : shift_entry[c - TEMPLATES];
+      share_index[c] = share_count[pointer[c]];
+      share_count[pointer[c]]++;
+    end
+    for (int index = 0; index < TEMPLATES; index++)
+      for (int p = 0; p < TILES; p++)
+        drive_template(p, index, make_template(index[3:0], 0, 0, 1, 0, 0, 0, 1, OTHER_CLUSTER, p, 2));
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int p = 0; p < TILES; p++)
+        drive_init(p, c, pointer[c]);
+    wait_drained();
+
+    for (int round = 0; round < 11; round++) begin
+      for (int c = 0; c < CONTEXTS; c++)
+        for (int p = 0; p < TILES; p++) begin
+          logic [31:0] a;
+          logic [31:0] b;
+          a = $urandom;
+          b = $urandom;
+          case ($urandom_range(3))
+            0: b = a;
+            1: b = a + $urandom_range(1, 3);
+            2: b[31] = !a[31];
+            default: ;
+          endcase
+          if (pointer[c] >= OP_SLL && pointer[c] <= OP_SRA)
+            b[4:0] = (round * share_count[pointer[c]] + share_index[c]) % 32;
+          drive_data(p, c, 0, a);
+          drive_data(p, c, 1, b);
+        end
+      wait_drained();
+    end
+    check_outputs();
+  endtask
+
+  task automatic test_sweep();
+    feed_model = 1;
+    sweep_slots();
+    check_outputs();
+    sweep_templates();
+    sweep_alu();
+  endtask
+
+  // link_out1 credits withheld from power-up, then grant order, then a hold
+  // in mid-stream on both link outputs
+
+  function automatic int tile_stream(int p);
+    return 98304 + p;
+  endfunction
+
+  task automatic test_order();
+    template_t wait_word;
+    int release_at;
+    int hold_at;
+    int start;
+
+    feed_model = 1;
+    for (int p = 4; p < TILES; p++) begin
+      drive_template(p, 0, pass_template(p, 1));
+      for (int c = 0; c < 6; c++)
+        drive_init(p, c, 0);
+    end
+    for (int c = 0; c < 6; c++)
+      for (int p = 4; p < TILES; p++)
+        drive_data(p, c, 0, $urandom);
+    wait_idle(100);
+    release_at = cycle;
+    if (got_token[1].size() != 0)
+      fail($sformatf("link_out1 sent %0d tokens while its credits were withheld", got_token[1].size()));
+    out_hold[1] = 0;
+    wait_drained();
+    check_outputs();
+
+    // contexts in the set wait on slot 3 with slot 0 present. one rewrite makes
+    // them ready in the same cycle, so their tokens leave in round-robin order
+    // from the last grant. the first round has one context and fixes that grant
+    wait_word = make_template(OP_PASS, 3, 0, 3, 0, 0, 0, 1, OTHER_CLUSTER, 0, 0);
+    for (int p = 0; p < TILES; p++) begin
+      drive_template(p, 5, wait_word);
+      drive_template(p, 6, wait_word);
+      for (int c = 0; c < CONTEXTS; c++)
+        drive_init(p, c, 6);
+    end
+    wait_drained();
+    for (int round = 0; round < 16; round++) begin
+      bit member [TILES][CONTEXTS];
+      for (int p = 0; p < TILES; p++) begin
+        int density;
+        int count;
+        density = $urandom_range(20, 80);
+        count = 0;
+        for (int c = 0; c < CONTEXTS; c++) begin
+          member[p][c] = (round == 0) ? 0 : ($urandom_range(99) < density);
+          count += member[p][c];
+        end
+        if (count == 0)
+          member[p][$urandom_range(CONTEXTS - 1)] = 1;
+      end
+      for (int c = 0; c < CONTEXTS; c++)
+        for (int p = 0; p < TILES; p++)
+          if (member[p][c])
+            drive_init(p, c, 5);
+      for (int c = 0; c < CONTEXTS; c++)
+        for (int p = 0; p < TILES; p++)
+          if (member[p][c])
+            drive_data(p, c, 0, $urandom);
+      wait_drained();
+      for (int p = 0; p < TILES; p++)
+        drive_template(p, 5, pass_template(p, 0), tile_stream(p));
+      wait_drained();
+      for (int p = 0; p < TILES; p++)
+        drive_template(p, 5, wait_word);
+    end
+    wait_drained();
+    check_outputs();
+
+    // one token to every context in full-rate bursts, with both link outputs held
+    // in the middle of the burst and released later
+    for (int p = 0; p < TILES; p++) begin
+      drive_template(p, 7, pass_template(p, 3));
+      for (int c = 0; c < CONTEXTS; c++)
+        drive_init(p, c, 7);
+    end
+    wait_drained();
+    start = plan(10);
+    for (int row = 0; row < 4; row++)
+      for (int c = 0; c < CONTEXTS; c++)
+        for (int l = 0; l < 2; l++) begin
+          send(l, data_token($urandom_range(63), 4 * l + row, c, 0, $urandom), start + CONTEXTS * row + c);
+          expect_model();
+        end
+    hold_at = start + 40;
+    wait_until(hold_at);
+    out_hold[0] = 1;
+    out_hold[1] = 1;
+    tick(10);
+    begin
+      int sent [2];
+      sent[0] = got_token[0].size();
+      sent[1] = got_token[1].size();
+      tick(150);
+      for (int l = 0; l < 2; l++)
+        if (got_token[l].size() != sent[l])
+          fail($sformatf("link_out%0d sent %0d tokens with its credits held", l, got_token[l].size() - sent[l]));
+    end
+    out_hold[0] = 0;
+    out_hold[1] = 0;
+    wait_drained();
+  endtask
+
   // run
 
   initial begin
@@ -1536,6 +1895,8 @@ module dfc_cluster_tb;
     router_init();
     if (test == "backpressure")
       out_hold[0] = 1;
+    if (test == "order")
+      out_hold[1] = 1;
 
     // the router may return a link_out credit one or two edges after taking a token
     if (test != "peak_workload" && test != "backpressure")
@@ -1555,6 +1916,8 @@ module dfc_cluster_tb;
       "collision": test_collision();
       "review": test_review();
       "reset": test_reset();
+      "sweep": test_sweep();
+      "order": test_order();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

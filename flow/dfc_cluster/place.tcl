@@ -1,0 +1,57 @@
+set vt_list LVT
+set corners {slow fast}
+source flow/common/platform.tcl
+
+read_lef $::env(TILE_LEF)
+read_liberty -corner slow $::env(TILE_LIB_SLOW)
+read_liberty -corner fast $::env(TILE_LIB_FAST)
+
+read_db build/dfc_cluster/2_2_pdn.odb
+source flow/common/settings.tcl
+read_sdc constraints/dfc_cluster_func.sdc
+set setup_uncertainty 35
+set hold_uncertainty 8
+source flow/common/constant_gates.tcl
+
+# tie cells
+# Synthesis folds the constant pe field of each tile's token into one tie cell, so give
+# every load its own.
+repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
+
+# global placement
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1
+write_db build/dfc_cluster/3_1_global_place.odb
+
+# electrical repair
+# Repair skips nets held by case analysis. Free the scan and test inputs so that scan_en
+# gets its buffer tree and shift paths get the same repair as functional ones.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+write_db build/dfc_cluster/3_2_resized.odb
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+global_connect
+write_db build/dfc_cluster/3_3_place.odb
+
+# reports, ideal clocks
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > build/dfc_cluster/3_place_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 \
+    > build/dfc_cluster/3_place_hold_fast.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# legality, supplies and constraints
+source flow/common/check_placed.tcl

@@ -1,0 +1,75 @@
+TILE_BUILD := build/dfc_tile
+TILE_FLOW := flow/dfc_tile
+TILE_RTL := $(sort $(wildcard rtl/dfc_tile*.v)) rtl/dfc_clock_gate.v
+TILE_SDC := constraints/dfc_tile_func.sdc constraints/dfc_tile_shift.sdc
+TILE_COMMON := $(wildcard flow/common/*.tcl)
+TILE_VARIANT ?= base
+TILE_CONTEXTS ?= 24
+
+# The platform sets DONT_USE_CELLS itself, so the list is given in full here.
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TILE_ORFS = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath $(TILE_FLOW)/config.mk) \
+	WORK_HOME=$(abspath $(TILE_BUILD)/orfs) \
+	FLOW_VARIANT=$(TILE_VARIANT) \
+	VERILOG_TOP_PARAMS="CONTEXTS $(TILE_CONTEXTS)" \
+	DONT_USE_CELLS="$(TILE_DONT_USE)" \
+	NUM_CORES=4
+
+TILE_OPENROAD = openroad -no_init -exit -threads 4
+
+.PHONY: tile-synth tile-floorplan tile-place tile-views tile-image tile-sizing tile-check tile-check-cases
+
+tile-synth: $(TILE_BUILD)/1_synth.v
+tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
+tile-place: $(TILE_BUILD)/3_place.odb
+tile-views: $(TILE_BUILD)/dfc_tile.lef $(TILE_BUILD)/dfc_tile_fast.lib
+tile-image: $(TILE_BUILD)/3_place.png
+
+$(TILE_BUILD)/1_synth.v: $(TILE_RTL) $(TILE_FLOW)/config.mk $(TILE_SDC)
+	$(TILE_ORFS) synth
+	cp $(TILE_BUILD)/orfs/results/asap7/dfc_tile/$(TILE_VARIANT)/1_2_yosys.v $@
+	cp $(TILE_BUILD)/orfs/reports/asap7/dfc_tile/$(TILE_VARIANT)/synth_stat.txt $(TILE_BUILD)/1_synth_stat.txt
+
+$(TILE_BUILD)/2_1_floorplan.odb: $(TILE_BUILD)/1_synth.v $(TILE_FLOW)/floorplan.tcl $(TILE_COMMON)
+	mkdir -p $(TILE_BUILD)/logs
+	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/2_1_floorplan.log $(TILE_FLOW)/floorplan.tcl
+
+$(TILE_BUILD)/2_2_pins.odb: $(TILE_BUILD)/2_1_floorplan.odb $(TILE_FLOW)/pins.tcl
+	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/2_2_pins.log $(TILE_FLOW)/pins.tcl
+
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/2_2_pins.odb $(TILE_FLOW)/pdn.tcl
+	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/2_3_pdn.log $(TILE_FLOW)/pdn.tcl
+
+$(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_floorplan.odb $(TILE_FLOW)/place.tcl $(TILE_SDC)
+	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/3_place.log $(TILE_FLOW)/place.tcl
+
+$(TILE_BUILD)/dfc_tile.lef: $(TILE_BUILD)/3_place.odb $(TILE_FLOW)/views.tcl
+	TILE_VIEW_CORNER=slow $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/views_slow.log $(TILE_FLOW)/views.tcl
+
+$(TILE_BUILD)/dfc_tile_fast.lib: $(TILE_BUILD)/dfc_tile.lef
+	TILE_VIEW_CORNER=fast $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/views_fast.log $(TILE_FLOW)/views.tcl
+
+$(TILE_BUILD)/3_place.png: $(TILE_BUILD)/3_place.odb $(TILE_FLOW)/image.tcl $(TILE_FLOW)/image.py
+	$(TILE_OPENROAD) $(TILE_FLOW)/image.tcl
+	klayout -zz -r $(TILE_FLOW)/image.py -rd boxes=$(TILE_BUILD)/3_place_cells.txt \
+		-rd image=$(abspath $@) -rd width=480 -rd height=660
+
+tile-check: $(TILE_BUILD)/3_place.odb
+	$(TILE_OPENROAD) scripts/check_tile.tcl
+
+# every check must still fail on its bad input
+tile-check-cases: $(TILE_BUILD)/3_place.odb
+	sh tests/run_tile_checks.sh
+
+# both sizes named in the plan, each in its own variant
+tile-sizing:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) TILE_VARIANT=ctx16 TILE_CONTEXTS=16 tile-sizing-run
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) TILE_VARIANT=ctx24 TILE_CONTEXTS=24 tile-sizing-run
+
+.PHONY: tile-sizing-run
+tile-sizing-run:
+	$(TILE_ORFS) synth
+	grep -E "Chip area|cells$$" $(TILE_BUILD)/orfs/reports/asap7/dfc_tile/$(TILE_VARIANT)/synth_stat.txt
