@@ -2,13 +2,12 @@
 Badlands-DFC design review
 ==========================
 
-Before design work the plan was reviewed against the requirements by
-reviewers who had no part in it. They worked concrete cases through the plan,
-recomputed its budgets and reported only faults that they could show.
-Findings R1 to R15 come from that review. Findings R16 to R19 come from a
-second review of the detailed behaviour. Every fix is part of the
-specification and the interface specification as they stand. A covering run
-marked (pending) does not exist yet.
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets. Only faults
+that could be shown with a failing case are listed. Findings R1 to R15 come
+from that review, and R16 to R19 from a second reading of the plan. Every fix
+is part of the specification and the interface specification as they stand.
+A covering run marked (pending) does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +37,7 @@ marked (pending) does not exist yet.
      - A keep bit on each source, and a slot named twice is tested and
        cleared once. The four-context rate is claimed for acc = acc op k
        with k kept.
-     - bench run four_context_acc
+     - bench run accumulate
    * - R3
      - high
      - A peak pattern that rotates permutations over all ten ports breaks
@@ -55,7 +54,7 @@ marked (pending) does not exist yet.
        cannot be initialized.
      - The header selects a template write or an initialization, and the
        context index of an initialization is carried in the value.
-     - bench run config_tags
+     - bench run config
    * - R5
      - medium
      - Counted without bypasses, the path from the output queue to the
@@ -63,7 +62,7 @@ marked (pending) does not exist yet.
      - W loads the output register when the queue is empty, the port
        register enters arbitration when the buffer is empty, and the
        landing is given edge by edge.
-     - bench run landing
+     - bench run latency
    * - R6
      - high
      - When ``rst_n`` is pulsed while the router runs, the cluster grants
@@ -97,7 +96,7 @@ marked (pending) does not exist yet.
        on the wrong operands.
      - A template write reloads the copy in every context whose pointer
        matches it.
-     - bench run config_order
+     - bench run config, protocol model pipeline
    * - R10
      - medium
      - A template that names a remote tag from 24 to 31 lets a tile emit
@@ -105,7 +104,7 @@ marked (pending) does not exist yet.
        cluster, or alias a context of its own cluster.
      - The decoder drops a template write that names a tag of 24 or more,
        and a tile drops a data token whose tag names no context.
-     - bench run config_tags, bench run collisions
+     - bench run config, bench run collision
    * - R11
      - high
      - No CONTEXTS from 8 to 24 brings the tile near 26,000 cells. The
@@ -115,26 +114,26 @@ marked (pending) does not exist yet.
        value, size the outline, band, bumps and grid from the measured
        count, and carry the shortfall as an open figure with its cause. No
        logic is added.
-     - Synthesis at 16 and 24 contexts and the all-levels count (pending)
+     - Tile sizing runs ctx16 and ctx24 in the run records, and the all-levels count in the README
    * - R12
      - medium
      - A credit formed from the arbiters needs about 730 ps between the link
        port register and the pin, against 631 ps.
      - The credit leaves a register, as in R1.
-     - Sign-off timing of ``link_in*_credit`` in func at SS (pending)
+     - Placed timing of the cluster (band to link outputs met with 481.7 ps in run real1); sign-off timing of ``link_in*_credit`` after routing (pending)
    * - R13
      - low
      - The tile modes set ``test_mode``, which the tile does not have, so
        the constraint check fails on a name that matches nothing.
      - The tile modes set ``scan_en``, and ``rst_n`` in shift.
-     - ``signoff run --early`` on the tile in CI (pending)
+     - ``signoff run --early`` on the tile in CI (``make early-tile``)
    * - R14
      - low
      - With one clock per mode, ``scan_out`` in func and the link ports in
        shift had delays only on the clock of the other mode, which left
        endpoints unconstrained.
      - Every port has delays on the clock of each mode.
-     - ``signoff run --early`` on both levels in CI and the full sign-off
+     - ``signoff run --early`` on both levels in CI, and the full sign-off
        runs (pending)
    * - R15
      - low
@@ -143,7 +142,7 @@ marked (pending) does not exist yet.
      - None. The locked figure is a ceiling against synthesis settings,
        which alone move the count by half. The size against the estimate
        is tracked by the project's own count (R11).
-     - Synthesis counts in the run table (pending)
+     - Synthesis counts in the run records
    * - R16
      - high
      - An accumulator that is marked keep and is also the local
@@ -151,7 +150,7 @@ marked (pending) does not exist yet.
        written. acc = acc + x with x = 1 and then 2 gives 12 instead of 13.
      - A source slot that is also the local destination ignores its keep
        bit. Keep is meant for constants.
-     - bench run review_cases
+     - bench run review
    * - R17
      - high
      - A template write or a context initialization applied between S and T
@@ -159,7 +158,7 @@ marked (pending) does not exist yet.
        leaked or a token is lost.
      - The contexts affected by a write or an initialization are excluded
        from the grant in the cycle whose closing edge applies it.
-     - bench run review_cases
+     - bench run review
    * - R18
      - medium
      - A context that has not been initialized since reset wakes on a token
@@ -167,7 +166,7 @@ marked (pending) does not exist yet.
      - Each context has an active bit, cleared by reset and set by
        initialization, which the ready test requires. Tokens for an
        inactive context are dropped.
-     - bench run review_cases
+     - bench run review
    * - R19
      - high
      - Link credits are lost when the router leaves reset a few cycles after
@@ -175,7 +174,7 @@ marked (pending) does not exist yet.
      - The router reset must end within 2 cycles of the cluster reset, and
        link credit grants start 4 cycles after reset ends in both
        directions. The 8-cycle minimum reset length covers this.
-     - bench run review_cases, bench run reset
+     - bench run review, bench run reset, protocol model link
 
 The reviewers also recomputed these budgets and found them sound: the pin
 counts on the south edges (283 on the cluster and 149 on the tile), the far

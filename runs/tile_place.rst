@@ -59,9 +59,27 @@ p2     second RTL snapshot, scan_en unbuffered     -115.7    -1,076.3   -0.66   
 p3     scan_en buffered, outline rounded           -111.7    -1,039.6   -0.59     59%
 p4     RTL with the credit select                  -76.0     -672.2     -0.55     59%
 p5     p4 with SLVT loaded for repair              crashed
+p6     credit select kept as its own module        +0.3      0          -0.64     59%
 =====  ==========================================  ========  =========  ========  =====
 
 Hold is the worst at FF with ideal clocks, before any hold repair.
+
+In p4 synthesis had merged the credit select back into the next-state
+logic, so five gates still followed the input buffer. In p6 the select sits
+in ``dfc_tile_credit_select``, which Yosys keeps as a module, and the sync
+reset is folded into both of its inputs. The path is now an input buffer, a
+fanout buffer and the select::
+
+   926.0  926.0 v input external delay
+    31.8  959.7 v input2172/Y (BUFx2_ASAP7_75t_L)
+    30.0  989.7 v u_output.u_credit_select/_19_/Y (BUFx6f_ASAP7_75t_L)
+    26.2 1016.0 v u_output.u_credit_select/_32_/Y (AND2x2_ASAP7_75t_L)
+    28.9 1044.8 v u_output.u_credit_select/_33_/Y (AO21x2_ASAP7_75t_L)
+                 8.2   slack (MET)
+
+The worst endpoint of p6 is a ``scan_out`` port at +0.3 ps. The placed
+target (no worse than -56 ps) is met with ideal clocks; the tree and its
+repair come next.
 
 Clock gates with a constant enable
 ----------------------------------

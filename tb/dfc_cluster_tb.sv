@@ -1523,7 +1523,7 @@ module dfc_cluster_tb;
 
   // model-checked sweeps
 
-  // a burst from many contexts can leave the tiles long after its last packet went in
+  // tokens of a burst can leave the tiles well after its last packet went in
   task automatic wait_drained(int extra = 12);
     int limit;
     wait_idle(extra);
@@ -1541,7 +1541,7 @@ module dfc_cluster_tb;
         expect_token(l, model.link_out[l].pop_front(), -1, -1, stream);
   endfunction
 
-  // each tile takes all of its traffic from one link, so its packets and tokens keep their order
+  // all traffic for a tile uses one link, which keeps its packets and tokens in order
   function automatic void drive_template(int p, int index, template_t word, int stream = -1);
     send(link_of_tile(p), template_packet(p, index, word));
     expect_model(stream);
@@ -1557,6 +1557,7 @@ module dfc_cluster_tb;
     expect_model(stream);
   endfunction
 
+  // streams of their own, above every one taken from a token header
   function automatic int context_stream(int p, int c);
     return 65536 + 32 * p + c;
   endfunction
@@ -1565,7 +1566,7 @@ module dfc_cluster_tb;
     return make_template(OP_PASS, slot, 0, slot, 0, 0, 0, 1, OTHER_CLUSTER, p, slot);
   endfunction
 
-  // every slot that is present is sent out once, with the context as tag
+  // read back every present slot
   task automatic read_back();
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int index = 0; index < TEMPLATES; index++)
@@ -1575,9 +1576,8 @@ module dfc_cluster_tb;
     end
   endtask
 
-  // token and local writes to every slot. the rewrites after the first slot
-  // reload every context in place, and a context that keeps its old copy waits
-  // for the wrong slot
+  // token and local writes to every slot. after the first slot the rewrites
+  // reload every context in place
   function automatic template_t slot_template(int p, int slot);
     logic [3:0] opcodes [4] = '{OP_ADD, OP_SUB, OP_XOR, OP_ADD};
     return make_template(opcodes[slot], (slot + 1) % SLOTS, 0, slot, 0, 1, slot, 1, OTHER_CLUSTER, p, slot);
@@ -1594,7 +1594,7 @@ module dfc_cluster_tb;
             drive_init(p, c, c % TEMPLATES);
       wait_drained();
 
-      // accumulator first, then two inputs, the second adding to the local result
+      // accumulator, then two inputs
       for (int step = 0; step < 3; step++) begin
         for (int c = 0; c < CONTEXTS; c++)
           for (int p = 0; p < TILES; p++)
@@ -1605,9 +1605,9 @@ module dfc_cluster_tb;
     read_back();
   endtask
 
-  // random template words, then their complements, so that every stored bit is
-  // used at both values. a word whose firing refills both of its sources would
-  // fire forever and is drawn again
+  // template words and their complements
+
+  // a word whose firing refills both of its sources would fire forever
   function automatic bit refires(template_t word);
     bit present [SLOTS];
     bit keep_a;
@@ -1625,7 +1625,7 @@ module dfc_cluster_tb;
     return present[word.src_a] && present[word.src_b];
   endfunction
 
-  // the tag override stays on and both tags stay below 24
+  // tag override stays on, and both tags stay below 24
   function automatic template_t complement(template_t word);
     template_t flipped;
     flipped = ~word;
@@ -1646,9 +1646,9 @@ module dfc_cluster_tb;
     return word;
   endfunction
 
-  // contexts 16..23 share entries 8..15 with 8..15. after the first pass every
-  // context is named again by a later initialization of another pointer: 16..23
-  // name 0..7, and the ignored indices 24..31 name 8..15
+  // contexts 16..23 share entries 8..15. every context is named again by a later
+  // initialization with another pointer (16..23 name 0..7, and the ignored
+  // indices 24..31 name 8..15)
   function automatic int word_pointer(int c, int pass);
     return (c < 16) ? c : 8 + (c - 16 + 3 * pass) % 8;
   endfunction
@@ -1662,7 +1662,7 @@ module dfc_cluster_tb;
         words[p][index] = random_word();
 
     // entries are written downwards in the first pass and upwards in the second,
-    // so a write that also lands in another entry is not hidden by a later one
+    // because a later write would hide one that also landed in another entry
     for (int pass = 0; pass < 2; pass++) begin
       for (int n = 0; n < TEMPLATES; n++)
         for (int p = 0; p < TILES; p++) begin
@@ -1678,7 +1678,7 @@ module dfc_cluster_tb;
           drive_init(p, c, (c < CONTEXTS) ? word_pointer(c, pass) : (c + 1) % TEMPLATES);
       wait_drained();
 
-      // sources last, so that a local result in another slot is not overwritten
+      // sources last, to keep a local result in another slot
       for (int p = 0; p < TILES; p++)
         for (int c = 0; c < CONTEXTS; c++) begin
           template_t word;
@@ -1702,7 +1702,7 @@ module dfc_cluster_tb;
         wait_drained();
       end
 
-      // refill the consumed sources one at a time
+      // refill consumed sources
       for (int step = 0; step < 2; step++) begin
         for (int c = 0; c < CONTEXTS; c++)
           for (int p = 0; p < TILES; p++) begin
@@ -1720,7 +1720,7 @@ module dfc_cluster_tb;
     end
   endtask
 
-  // every opcode in every tile, with each shift amount on each of the shifts
+  // every opcode, and every shift amount
   task automatic sweep_alu();
     int shift_entry [8] = '{OP_SLL, OP_SRL, OP_SRA, OP_SLL, OP_SRL, OP_SRA, OP_SLL, OP_SRL};
     int pointer [CONTEXTS];
@@ -1773,8 +1773,7 @@ module dfc_cluster_tb;
     sweep_alu();
   endtask
 
-  // link_out1 credits withheld from power-up, then grant order, then a hold
-  // in mid-stream on both link outputs
+  // link credits and grant order
 
   function automatic int tile_stream(int p);
     return 98304 + p;
@@ -1782,10 +1781,9 @@ module dfc_cluster_tb;
 
   task automatic test_order();
     template_t wait_word;
-    int release_at;
-    int hold_at;
     int start;
 
+    // link_out1 withheld from power-up
     feed_model = 1;
     for (int p = 4; p < TILES; p++) begin
       drive_template(p, 0, pass_template(p, 1));
@@ -1796,16 +1794,15 @@ module dfc_cluster_tb;
       for (int p = 4; p < TILES; p++)
         drive_data(p, c, 0, $urandom);
     wait_idle(100);
-    release_at = cycle;
     if (got_token[1].size() != 0)
       fail($sformatf("link_out1 sent %0d tokens while its credits were withheld", got_token[1].size()));
     out_hold[1] = 0;
     wait_drained();
     check_outputs();
 
-    // contexts in the set wait on slot 3 with slot 0 present. one rewrite makes
-    // them ready in the same cycle, so their tokens leave in round-robin order
-    // from the last grant. the first round has one context and fixes that grant
+    // grant order. the contexts of a round wait on slot 3 with slot 0 present,
+    // and one rewrite makes them all ready in the same cycle. the first round
+    // has a single context, which fixes the last grant
     wait_word = make_template(OP_PASS, 3, 0, 3, 0, 0, 0, 1, OTHER_CLUSTER, 0, 0);
     for (int p = 0; p < TILES; p++) begin
       drive_template(p, 5, wait_word);
@@ -1846,8 +1843,7 @@ module dfc_cluster_tb;
     wait_drained();
     check_outputs();
 
-    // one token to every context in full-rate bursts, with both link outputs held
-    // in the middle of the burst and released later
+    // full-rate burst, both link outputs held mid-way
     for (int p = 0; p < TILES; p++) begin
       drive_template(p, 7, pass_template(p, 3));
       for (int c = 0; c < CONTEXTS; c++)
@@ -1861,8 +1857,7 @@ module dfc_cluster_tb;
           send(l, data_token($urandom_range(63), 4 * l + row, c, 0, $urandom), start + CONTEXTS * row + c);
           expect_model();
         end
-    hold_at = start + 40;
-    wait_until(hold_at);
+    wait_until(start + 40);
     out_hold[0] = 1;
     out_hold[1] = 1;
     tick(10);
