@@ -715,7 +715,11 @@ Collisions and order
    * - Template write to a template in use
      - Affected contexts are held out of S in the apply cycle. Operations
        granted earlier finish with the old template, including one whose T
-       falls in the apply cycle. Later grants use the new template.
+       falls in the apply cycle. Later grants use the new template. Because
+       the context cannot consume in the apply cycle, a token that a steady
+       one-per-cycle stream lands on a consumed slot in the cycle before the
+       apply cycle is overwritten by the next one, so a sender must not
+       rewrite the template of a context it keeps feeding at full rate.
    * - Initialization of a context in use
      - The context is held out of S in the apply cycle and its presence bits
        are cleared at the apply edge. Operations in flight complete, and
