@@ -34,5 +34,9 @@ early: early-tile early-cluster
 early-tile: $(TILE_BUILD)/3_place.odb
 	signoff run signoff/dfc_tile.toml --early $< --out $(SIGNOFF_OUT)/early-tile
 
-early-cluster: $(CLUSTER_BUILD)/1_synth.v
+# the cluster flow names the tile views by absolute path
+$(abspath $(TILE_BUILD))/%: $(TILE_BUILD)/%
+	@test -f $@
+
+early-cluster: $(CLUSTER_BUILD)/1_synth.v $(TILE_BUILD)/dfc_tile_typical.lib $(TILE_BUILD)/dfc_tile_fast.lib
 	signoff run signoff/dfc_cluster.toml --early $< --out $(SIGNOFF_OUT)/early-cluster

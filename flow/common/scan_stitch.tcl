@@ -1,5 +1,6 @@
-# expects scan_chain_count, scan_in_port, scan_out_port, scan_sync_first
-# (instance patterns, may be empty) and scan_chain_file, after global placement
+# expects scan_first_chain, scan_chain_count, scan_in_port, scan_out_port,
+# scan_sync_first (instance patterns, may be empty) and scan_chain_file, after
+# global placement
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -75,7 +76,7 @@ for {set c 0} {$c < $scan_chain_count} {incr c} {
     # a synchroniser's first stage must not end a chain
     set last [lindex $order end]
     foreach pattern $scan_sync_first {
-        if {[string match $pattern [$last getName]]} { error "chain $c ends on [$last getName]" }
+        if {[string match $pattern [$last getName]]} { error "chain [expr {$scan_first_chain + $c}] ends on [$last getName]" }
     }
     lappend chains $order
 }
@@ -88,8 +89,9 @@ set file [open $scan_chain_file w]
 set vt [lindex [split [[[lindex $flops 0] getMaster] getName] _] end]
 for {set c 0} {$c < $scan_chain_count} {incr c} {
     set order [lindex $chains $c]
-    set in_net [[$block findBTerm "$scan_in_port\[$c\]"] getNet]
-    set out_net [[$block findBTerm "$scan_out_port\[$c\]"] getNet]
+    set chain [expr {$scan_first_chain + $c}]
+    set in_net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+    set out_net [[$block findBTerm "$scan_out_port\[$chain\]"] getNet]
 
     set previous $in_net
     set polarity 0
@@ -99,7 +101,7 @@ for {set c 0} {$c < $scan_chain_count} {incr c} {
         $si connect $previous
         set previous [[$inst findITerm QN] getNet]
         set polarity [expr {1 - $polarity}]
-        puts $file "$c [$inst getName] $polarity"
+        puts $file "$chain [$inst getName] $polarity"
     }
 
     # the RTL ties scan_out low through a buffer, which is removed
@@ -121,12 +123,12 @@ for {set c 0} {$c < $scan_chain_count} {incr c} {
     }
 
     set cell [expr {$polarity ? "INVx2_ASAP7_75t_$vt" : "BUFx2_ASAP7_75t_$vt"}]
-    set end_cell [odb::dbInst_create $block [$db findMaster $cell] "scan_out_driver_$c"]
+    set end_cell [odb::dbInst_create $block [$db findMaster $cell] "scan_out_driver_$chain"]
     [$end_cell findITerm A] connect $previous
     [$end_cell findITerm Y] connect $out_net
     set last [lindex $order end]
     $end_cell setLocation {*}[scan_center $last]
     $end_cell setPlacementStatus PLACED
-    puts "scan chain $c: [llength $order] flops, ends in $cell"
+    puts "scan chain $chain: [llength $order] flops, ends in $cell"
 }
 close $file

@@ -37,7 +37,8 @@ $(CLUSTER_BUILD)/2_1_floorplan.odb: $(CLUSTER_BUILD)/1_synth.v $(CLUSTER_FLOW)/f
 $(CLUSTER_BUILD)/2_2_pdn.odb: $(CLUSTER_BUILD)/2_1_floorplan.odb $(CLUSTER_FLOW)/pdn.tcl
 	$(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/2_2_pdn.log $(CLUSTER_FLOW)/pdn.tcl
 
-$(CLUSTER_BUILD)/3_3_place.odb: $(CLUSTER_BUILD)/2_2_pdn.odb $(CLUSTER_FLOW)/place.tcl
+$(CLUSTER_BUILD)/3_3_place.odb: $(CLUSTER_BUILD)/2_2_pdn.odb $(CLUSTER_FLOW)/place.tcl \
+		flow/common/scan_stitch.tcl $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
 	$(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/3_place.log $(CLUSTER_FLOW)/place.tcl
 
 $(CLUSTER_FLOW)/dfc_cluster_bumps.toml: $(CLUSTER_BUILD)/2_2_pdn.odb $(CLUSTER_FLOW)/bumps.tcl
@@ -50,3 +51,10 @@ cluster-check: $(CLUSTER_BUILD)/3_3_place.odb
 cluster-check-bad: $(CLUSTER_BUILD)/3_3_place.odb
 	! CHECK_DB=$< CHECK_EDIT=tests/cases/cluster_floorplan_bad.tcl \
 		$(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/check_floorplan_bad.log scripts/check_cluster_floorplan.tcl
+
+.PHONY: cluster-image
+cluster-image: $(CLUSTER_BUILD)/3_place.png
+
+$(CLUSTER_BUILD)/3_place.png: $(CLUSTER_BUILD)/3_3_place.odb $(CLUSTER_FLOW)/image.tcl $(CLUSTER_FLOW)/image.py
+	openroad -no_init -exit $(CLUSTER_FLOW)/image.tcl
+	python3 $(CLUSTER_FLOW)/image.py $(CLUSTER_BUILD)/3_place_cells.txt $@ 640

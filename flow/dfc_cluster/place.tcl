@@ -24,6 +24,17 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1
 write_db build/dfc_cluster/3_1_global_place.odb
 
+# scan chains
+# The cluster's own flops form chains 32 to 35, and chains 0 to 31 run through
+# the tiles. The synchroniser's two stages stay together on one chain.
+set scan_first_chain 32
+set scan_chain_count 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_sync_first {u_reset_sync.first_stage*}
+set scan_chain_file build/dfc_cluster/scan_chains.txt
+source flow/common/scan_stitch.tcl
+
 # electrical repair
 # Repair skips nets held by case analysis. Free the scan and test inputs so that scan_en
 # gets its buffer tree and shift paths get the same repair as functional ones.
@@ -40,6 +51,9 @@ global_connect
 write_db build/dfc_cluster/3_3_place.odb
 
 # reports, ideal clocks
+# With an ideal clock OpenSTA takes the tile model's clock tree path out of its
+# arcs, so the tile registers and the band registers are both at zero latency.
+# No latency is set on the clock for that reason.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement

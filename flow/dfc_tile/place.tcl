@@ -15,6 +15,7 @@ global_placement -timing_driven -routability_driven -density 0.66 -pad_left 1 -p
 write_db build/dfc_tile/3_1_global.odb
 
 # scan chains
+set scan_first_chain 0
 set scan_chain_count 4
 set scan_in_port scan_in
 set scan_out_port scan_out

@@ -20,12 +20,13 @@ TILE_ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 TILE_OPENROAD = openroad -no_init -exit -threads 4
 
-.PHONY: tile-synth tile-floorplan tile-place tile-views tile-image tile-sizing tile-check tile-check-cases
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-views tile-image tile-sizing tile-check tile-check-cases
 
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 tile-place: $(TILE_BUILD)/3_place.odb
-tile-views: $(TILE_BUILD)/dfc_tile.lef $(TILE_BUILD)/dfc_tile_fast.lib
+tile-cts: $(TILE_BUILD)/4_cts.odb
+tile-views: $(TILE_BUILD)/dfc_tile.lef $(TILE_BUILD)/dfc_tile_typical.lib $(TILE_BUILD)/dfc_tile_fast.lib
 tile-image: $(TILE_BUILD)/3_place.png
 
 $(TILE_BUILD)/1_synth.v: $(TILE_RTL) $(TILE_FLOW)/config.mk $(TILE_SDC)
@@ -46,8 +47,17 @@ $(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/2_2_pins.odb $(TILE_FLOW)/pdn.tcl
 $(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_floorplan.odb $(TILE_FLOW)/place.tcl $(TILE_SDC)
 	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/3_place.log $(TILE_FLOW)/place.tcl
 
-$(TILE_BUILD)/dfc_tile.lef: $(TILE_BUILD)/3_place.odb $(TILE_FLOW)/views.tcl
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb $(TILE_FLOW)/cts.tcl $(TILE_SDC)
+	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/4_cts.log $(TILE_FLOW)/cts.tcl
+
+# views from the clock tree database, one corner a session
+$(TILE_BUILD)/dfc_tile_slow.lib: $(TILE_BUILD)/dfc_tile.lef
+
+$(TILE_BUILD)/dfc_tile.lef: $(TILE_BUILD)/4_cts.odb $(TILE_FLOW)/views.tcl
 	TILE_VIEW_CORNER=slow $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/views_slow.log $(TILE_FLOW)/views.tcl
+
+$(TILE_BUILD)/dfc_tile_typical.lib: $(TILE_BUILD)/dfc_tile.lef
+	TILE_VIEW_CORNER=typical $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/views_typical.log $(TILE_FLOW)/views.tcl
 
 $(TILE_BUILD)/dfc_tile_fast.lib: $(TILE_BUILD)/dfc_tile.lef
 	TILE_VIEW_CORNER=fast $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/views_fast.log $(TILE_FLOW)/views.tcl

@@ -1,10 +1,11 @@
 # one corner a session, so that the fast view keeps its own clock-to-output
+set corner $::env(TILE_VIEW_CORNER)
 set vt_list LVT
-set corners [list $::env(TILE_VIEW_CORNER)]
+set corners [list $corner]
 source flow/common/platform.tcl
-read_db build/dfc_tile/3_place.odb
+read_db build/dfc_tile/4_cts.odb
 source flow/common/settings.tcl
-read_sdc constraints/dfc_tile_func.sdc
+set_wire_rc -clock -layer M5
 
 # The clock gates whose ENA is tied high pass only a falling edge in OpenSTA.
 # Their ENA pins are left floating in this session, which is not saved, so
@@ -17,13 +18,30 @@ foreach gate [get_cells -filter "ref_name=~ICG*"] {
     }
 }
 
-# The model would count the clock port's driver into every arc, so the clock
-# pin is driven by an ideal edge here.
-set_input_transition 0 [get_ports clk]
+# constraints without a driver on clk
+# write_timing_model counts the clock port's driving cell into every arc, and
+# the cluster's tree drives the pin. The functional SDC is read with its
+# set_driving_cell narrowed to the data inputs.
+set file [open constraints/dfc_tile_func.sdc]
+set constraints [read $file]
+close $file
+set pattern {(set_driving_cell [^\n]*) \[all_inputs\]}
+set narrowed {\1 [delete_from_list [all_inputs] [get_ports clk]]}
+if {[regsub -all $pattern $constraints $narrowed constraints] != 1} {
+    error "constraints/dfc_tile_func.sdc: expected one set_driving_cell on all inputs"
+}
+set sdc_file build/dfc_tile/views_$corner.sdc
+set file [open $sdc_file w]
+puts -nonewline $file $constraints
+close $file
+set ::clock_tree_built 1
+source flow/common/read_constraints.tcl
+set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-write_timing_model -library_name dfc_tile_$::env(TILE_VIEW_CORNER) build/dfc_tile/dfc_tile_$::env(TILE_VIEW_CORNER).lib
+puts [format "insertion delay %s %.1f" $corner [mean_clock_arrival core_clk]]
+write_timing_model -library_name dfc_tile_$corner build/dfc_tile/dfc_tile_$corner.lib
 
-if {$::env(TILE_VIEW_CORNER) eq "slow"} {
+if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers build/dfc_tile/dfc_tile.lef
 }
