@@ -89,6 +89,18 @@ of the row area, channels included. With the tiles, the placed area is
 49,980 um2 (81% of the core). The die is 275.62 x 227.88 um.
 ``build/dfc_cluster/3_place.png`` was drawn again from this placement.
 
+Outline
+-------
+
+The floorplan rounds each tile pitch up to a multiple of the 8.64 um strap
+pitch with at least 3 um of channel. For the 64.80 x 92.88 um tile this gives
+pitches of 69.12 x 103.68 um and channels of 4.32 x 10.80 um, and the die
+comes out at 275.62 x 227.88 um (1.21:1). The tile's outline was derived for
+10.8 um channels, and rounding its width to 66.96 um (pitch 77.76 um) would
+give about 1.33:1 at about 56% tile utilization instead of 59%. The tile
+outline is left as derived, and the aspect ratio stays within the floorplan
+check's 1.2 to 1.4.
+
 Not checked
 -----------
 

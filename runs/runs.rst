@@ -74,4 +74,26 @@ The commit is the one whose files the run used.
      -
      - 1,840 (own cells)
      - before 3a52d62
-     - Cluster placement
+     - Cluster placement on the clock tree views
+   * - p6 tree
+     - dfc_tile
+     - clock tree with setup and hold repair
+     - -7.9
+     - -28.1
+     - -9.5
+     -
+     -
+     - 3,974 (70%)
+     - 717334a
+     - Tile clock tree
+   * - place2
+     - dfc_cluster
+     - detailed placement, tile views from the tree
+     - +51.9
+     - 0
+     - -9.6
+     -
+     -
+     - 1,680 (own cells)
+     - 717334a
+     - Cluster placement on the clock tree views

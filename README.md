@@ -7,15 +7,15 @@ decoder, the link ports and the clock and reset logic (`dfc_cluster`). It is
 built in ASAP7 for a 900 MHz core clock. Work travels as 48-bit tokens over
 two input and two output links to the mesh router that abuts the south edge.
 
-The design is **not signed off**. Both levels are placed, the tile meets its
-placed timing target, and routing, the clock trees at the cluster level, GDS
-and the full sign-off runs are open (see Open items).
+The design is **not signed off**. Both levels are placed and the tile has its
+clock tree. The cluster's clock tree, routing, GDS and the full sign-off runs
+are open (see Open items).
 
-![Placed tile](runs/dfc_tile_place.png)
+![Placed cluster](runs/dfc_cluster_place.png)
 
-Placed `dfc_tile` (run p6): port registers (black) under the south pins,
-frame store (blue) in the middle, context table and select along the west
-edge, template store, output queue and ALU in the south.
+Placed `dfc_cluster` (run place2): the eight tiles in two rows of four, the
+crossbar band along the south edge (flops red, logic green, buffers orange),
+M7 straps in grey. The placed tile is in `runs/dfc_tile_place.png`.
 
 ## Targets and measured results
 
@@ -24,13 +24,16 @@ edge, template store, output queue and ALU in the south.
 | Throughput, peak workload | 8,000 operations per 1,000 cycles | 8,000 | bench peak_workload, feb7e73 |
 | Throughput, four acc = acc op k contexts per tile | 8,000 | 8,000 | bench accumulate, feb7e73 |
 | Tile placed WNS at SS (ideal clocks, scan flops and clock gates in the netlist) | no worse than -56 ps | +0.3 ps | p6, 3a52d62 |
+| Tile after its clock tree, SS setup and FF hold | met | -7.9 ps and -9.5 ps | p6 tree, 717334a |
+| Tile clock insertion delay at SS | 200 ps (budget) | 205.3 ps | p6 tree, 717334a |
+| Cluster placed, SS setup and FF hold (ideal cluster clock, tile views from the tree) | met | +51.9 ps and -9.6 ps | place2, 717334a |
 | core_clk sign-off at SS and FF, 5% OCV | met | not run (no routed database) | |
 | Tile cells at CONTEXTS 24 | about 26,000 (plan) | 21,361 | synthesis, 3a52d62 |
 | Cluster own cells | about 14,000 (plan) | 10,477 | synthesis, 3a52d62 |
 | All levels | about 222,000 (plan) | 181,365 (open figure, see below) | synthesis, 3a52d62 |
 | Tile utilization at floorplan | 58% | 59.1% | p6, 3a52d62 |
-| Cluster aspect ratio | about 1.3:1 | 1.35:1 (303.7 x 225.2 um) | real1 |
-| Channels between tiles | at most 12 um | 10.8 um | real1 |
+| Cluster aspect ratio | about 1.3:1 | 1.21:1 (275.6 x 227.9 um) | place2, 717334a |
+| Channels between tiles | at most 12 um | 4.32 um (x), 10.8 um (y) | place2, 717334a |
 | Pins | south edge only, router's order | south edge, router's order | `scripts/check_tile.tcl`, `scripts/check_cluster_floorplan.tcl` |
 | Mutants caught | 85% of 30, 70% of 20 control | 96.7%, 100% | signoff mutants, feb7e73 |
 | Coverage | 90% of lines and branches | 100% lines, 99.0% branches | signoff coverage, feb7e73 |
@@ -84,10 +87,12 @@ Other targets: `make tile-place tile-views tile-image`, `make cluster-place`,
 
 - Clock trees, routing, GDS, abstract and Liberty views from routed blocks,
   and the full `signoff run` of both levels have not been run.
-- The cluster's placed timing in run real1 used tile views written before the
-  tile's clock tree, whose clock pin carries 572 to 1,089 ps of clock tree
-  path, so its setup (-225.8 ps) and hold (-534.2 ps) misses on paths into
-  and out of the tiles are not yet meaningful.
+- The tile misses setup by 7.9 ps (`scan_out[3]`) and hold by 9.5 ps after
+  its tree, and its insertion delay is 5 ps over the 200 ps budget
+  (Tile clock tree, in runs/).
+- The cluster comes out at 1.21:1 rather than about 1.3:1, because the tile
+  pitch rounds to the 8.64 um strap pitch with 4.32 um channels (Cluster
+  placement on the clock tree views, in runs/).
 - The peak workload keeps all 24 contexts of every tile active and fed, but
   each context is ready in one cycle of 24 rather than in every cycle; the
   round-robin select then issues every cycle. A workload with every context
