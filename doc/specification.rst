@@ -327,28 +327,28 @@ cluster outline.
      - Value
    * - Tile area
      - Cell area / 0.58
-     - (to be measured)
+     - 3,266 um2 of scan netlist, core 62.64 x 88.56 um at 59.1% (run p6)
    * - Tile aspect
      - Four tiles across and two high give W/H close to 2w/h, so w/h is about
        0.65 for 1.3:1 and rises a little to make up for the band and the row
        channel
-     - (to be measured)
+     - Die 64.80 x 90.72 um, w/h = 0.71 (run p6)
    * - Tile pitch
      - p_x and p_y are multiples of p_s
-     - (to be measured)
+     - 69.12 x 103.68 um with p_s = 8.64 um (run place2)
    * - Channel
      - c = p_x - w, at most 12 um. A strap pitch of 12 um or less always
        allows a legal c.
-     - (to be measured)
+     - 4.32 um in x, 10.80 um in y (run place2)
    * - Band height
      - h_b = band cell area / (band utilization x W)
-     - About 30 um estimated, (to be measured)
+     - 29.16 um from 1,577 um2 of band cells at 20% (run place2)
    * - Cluster width
      - W = 4 p_x - c + 2 m
-     - (to be measured)
+     - 275.62 um (run place2)
    * - Cluster height
      - H = 2 p_y - c + h_b + 2 m
-     - (to be measured)
+     - 227.88 um, so W/H = 1.21 (run place2)
 
 The cluster has 283 pins and the tile 149, all on their south edges. The
 cluster count is four links of 48 data bits, a valid and a credit (200), 36
@@ -438,7 +438,7 @@ The supply comes from a checkerboard of VDD and VSS bumps at a 50 um pitch
 over the whole cluster. Each bump is modelled as source points on the M9
 straps under its pad, and the bumps are the only feed points. The bump count
 is floor(W / 50 um) x floor(H / 50 um), half of them VDD and half VSS, which
-is (to be measured) until the outline is fixed. Each VDD bump then carries
+is 5 x 4 = 20 for the placed outline of 275.62 x 227.88 um (run place2). Each VDD bump then carries
 1.25 x P / (0.7 V x N / 2) at the limit, where P is the peak workload power
 and N the bump count.
 
@@ -494,7 +494,8 @@ presence clear.
    * - Margin, estimated
      - About 195
    * - S path, measured
-     - (to be measured)
+     - Met at placement with ideal clocks; the worst tile path is a scan_out
+       port at +0.3 ps (run p6)
 
 Link ports
 ----------
@@ -567,11 +568,11 @@ adds about 3,500 to 4,000 cells. The cluster's own cells are estimated at
    * - 16
      - 9,900 to 12,000
      - 93,000 to 110,000
-     - (to be measured)
+     - 15,244 (run ctx16)
    * - 24
      - 13,100 to 16,000
      - 119,000 to 142,000
-     - (to be measured)
+     - 20,609 (run ctx24), 21,361 on the final RTL
 
 The first synthesis is run at 16 and at 24 contexts before the floorplan is
 drawn. CONTEXTS is set, within 8 to 24, to the value whose tile is nearest
