@@ -7,10 +7,11 @@ export FLOW_HOME
 include flow/dfc_tile/tile.mk
 include flow/dfc_cluster/cluster.mk
 include model/protocol/model.mk
+include scripts/checks.mk
 
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: help test ci function tile-ci early early-tile early-cluster signoff
+.PHONY: help test ci function tile-ci early early-tile early-cluster project-checks
 
 help:
 	@echo "make test      the checks that CI runs (see README)"
@@ -19,7 +20,7 @@ help:
 
 test: ci
 
-ci: function tile-ci early
+ci: function tile-ci early project-checks
 	@echo "ci: all checks passed"
 
 # bench, coverage and mutants of the cluster, with the lock
@@ -30,6 +31,10 @@ function:
 tile-ci: tile-place tile-check-cases
 
 early: early-tile early-cluster
+
+# four-state reset, scan shift and SLVT share, each with its bad input
+project-checks: $(TILE_BUILD)/3_place.odb
+	sh tests/run_project_checks.sh
 
 early-tile: $(TILE_BUILD)/3_place.odb
 	signoff run signoff/dfc_tile.toml --early $< --out $(SIGNOFF_OUT)/early-tile
