@@ -80,7 +80,7 @@ A covering run marked (pending) does not exist yet.
        equivalent, and a synchronizer on core_clk has no clock in shift.
      - ``rst_n`` is synchronized on both edges on the muxed clock, and the
        reset is part of the clock-gate enable of every reset bank.
-     - bench run reset, four-state reset simulation (pending)
+     - bench run reset, four-state reset simulation (``scripts/fourstate_reset.sh``)
    * - R8
      - medium
      - S reserves an output slot before T has read whether the operation

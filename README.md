@@ -37,7 +37,7 @@ M7 straps in grey. The placed tile is in `runs/dfc_tile_place.png`.
 | Pins | south edge only, router's order | south edge, router's order | `scripts/check_tile.tcl`, `scripts/check_cluster_floorplan.tcl` |
 | Mutants caught | 85% of 30, 70% of 20 control | 96.7%, 100% | signoff mutants, feb7e73 |
 | Coverage | 90% of lines and branches | 100% lines, 99.0% branches | signoff coverage, feb7e73 |
-| SLVT share | at most 25% | 0% (LVT only so far) | synthesis |
+| SLVT share | at most 25% | 0% at both levels (LVT only so far) | `scripts/slvt_share.tcl` on p6 and place2 |
 | Static IR drop at 1.25 times peak power | 21 mV per rail | not run | |
 
 No legal CONTEXTS brings the tile to the planned 26,000 cells: 24, the upper
@@ -77,8 +77,11 @@ It runs `signoff run signoff/dfc_cluster.toml --only lock,design,bench,coverage,
 the tile flow through detailed placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal placement or an
 unconnected supply pin), the floorplan and scan checks with each of their bad
-inputs, and `signoff run --early` on the placed tile and on the synthesized
-cluster.
+inputs, `signoff run --early` on the placed tile and on the synthesized
+cluster, and the project's own checks with their bad inputs
+(`tests/run_project_checks.sh`): a four-state Icarus simulation of the
+cluster in which no control output is unknown after the 8-cycle reset, a scan
+shift through every chain of the placed tile, and the SLVT share.
 
 Other targets: `make tile-place tile-views tile-image`, `make cluster-place`,
 `make tile-sizing`, `make model` (protocol model checking, outside CI).
