@@ -97,3 +97,14 @@ The commit is the one whose files the run used.
      - 1,680 (own cells)
      - 717334a
      - Cluster placement on the clock tree views
+   * - route1
+     - dfc_tile
+     - global route with repair; detailed route not finished (1,949 violations after iteration 1, still converging)
+     - -19.9
+     - -98.0
+     - -9.3
+     - 0
+     - pending
+     -
+     - after 8c50916
+     - Tile routing

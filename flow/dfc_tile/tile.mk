@@ -20,12 +20,14 @@ TILE_ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 TILE_OPENROAD = openroad -no_init -exit -threads 4
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-views tile-image tile-sizing tile-check tile-check-cases
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-image tile-sizing tile-check tile-check-cases
 
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 tile-place: $(TILE_BUILD)/3_place.odb
 tile-cts: $(TILE_BUILD)/4_cts.odb
+tile-route: $(TILE_BUILD)/5_route.odb
+tile-final: $(TILE_BUILD)/6_final.gds
 tile-views: $(TILE_BUILD)/dfc_tile.lef $(TILE_BUILD)/dfc_tile_typical.lib $(TILE_BUILD)/dfc_tile_fast.lib
 tile-image: $(TILE_BUILD)/3_place.png
 
@@ -49,6 +51,30 @@ $(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_floorplan.odb $(TILE_FLOW)/place.tcl 
 
 $(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb $(TILE_FLOW)/cts.tcl $(TILE_SDC)
 	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/4_cts.log $(TILE_FLOW)/cts.tcl
+
+# the router alone may use eight threads
+$(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/4_cts.odb $(TILE_FLOW)/route.tcl $(TILE_SDC)
+	openroad -no_init -exit -threads 8 -log $(TILE_BUILD)/logs/5_route.log $(TILE_FLOW)/route.tcl
+
+$(TILE_BUILD)/6_final.def: $(TILE_BUILD)/6_final.odb
+
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_route.odb $(TILE_FLOW)/finish.tcl $(TILE_SDC)
+	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/6_final.log $(TILE_FLOW)/finish.tcl
+
+# KLayout resolves the LEF paths in the .lyt from the folder of the DEF, so
+# the technology file is written beside 6_final.def.
+TILE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def
+	cp $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TILE_BUILD)/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(TILE_PLATFORM)/KLayout/asap7.lyt --output $(TILE_BUILD)/klayout.lyt \
+		--lef-files $(TILE_BUILD)/klayout_tech.lef $(TILE_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		--reference-dir $(TILE_BUILD)
+	set -o pipefail; klayout -zz -rd design_name=dfc_tile -rd in_def=$(TILE_BUILD)/6_final.def \
+		-rd in_files=$(TILE_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds -rd seal_file= \
+		-rd out_file=$@ -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE_BUILD)/logs/6_gds.log
 
 # views from the clock tree database, one corner a session
 $(TILE_BUILD)/dfc_tile_slow.lib: $(TILE_BUILD)/dfc_tile.lef

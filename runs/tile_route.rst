@@ -1,0 +1,122 @@
+Tile routing
+============
+
+The tile is routed from the clock tree database (``make tile-route``,
+``flow/dfc_tile/route.tcl``). Signals are routed on M2 to M6 and the clock
+on M4 to M6, as in placement, with every layer derated by a quarter as the
+platform does. Global routing stops the run on any overflow and keeps
+``5_1_grt_failed.odb`` with the congestion report. Timing is then repaired
+on global-route parasitics, the cells are legalized, the changed nets are
+routed again incrementally, and the detailed router runs with eight
+threads. The power grid is left as the floorplan drew it.
+
+``make tile-final`` (``flow/dfc_tile/finish.tcl``) places FILLER and
+FILLERxp5 cells, writes ``6_final.odb`` and ``6_final.def``, extracts with
+the platform's OpenRCX rules and reports timing at SS and FF. The GDS is
+streamed by KLayout with the platform's technology file and the ORFS
+``def2stream.py`` merge, as ORFS does it. The generated ``.lyt`` is written
+beside the DEF because KLayout resolves its LEF paths from the DEF's folder.
+
+The five clock gates whose ENA is tied high have their ENA pins floated
+while timing is repaired and reported, as in the clock tree step. In the
+route step they are tied again inside the incremental route, so that their
+nets are routed.
+
+Global route
+------------
+
+There is no overflow. M2 and M3 carry most of the demand::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              135606         81752           60.29%             0 /  0 /  0
+   M3              206335        122945           59.59%             0 /  0 /  0
+   M4              157740         51637           32.74%             0 /  0 /  0
+   M5              152397         37309           24.48%             0 /  0 /  0
+   M6               96886          6005            6.20%             0 /  0 /  0
+   Total           748964        299648           40.01%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 217154 um
+
+With global-route parasitics the clock arrives later than with the M5
+estimate used for the tree, and the mean register arrival at SS rises from
+252 ps to 282 ps. Setup repair took the worst path from
+-44.0 ps to -21.3 ps and hold repair added 136 buffers::
+
+   [INFO RSZ-0094] Found 58 endpoints with setup violations.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 229 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 136 hold buffers.
+
+The worst setup path is still ``scan_out[3]`` from the port register
+``u_output.tok_out_data[4]``, which is clocked 13 ps after the mean arrival.
+The worst hold paths are port inputs (``cfg_index``, ``tok_in_data``) into
+port registers that are clocked about 22 ps after the mean arrival at FF.
+
+Detailed route
+--------------
+
+The first run stopped at the detailed router with DRT-0510, because
+``-top_routing_layer`` is no longer accepted there. The router takes its
+layers from ``set_routing_layers``, and the option was dropped.
+
+The detailed router had not finished when this record was written, but it
+was converging. Iteration 0 left 11,787 markers, most of them end-of-line
+keep-out, shorts and spacing on M2 and M3, and iteration 1 left 1,949::
+
+   [INFO DRT-0199]   Number of violations = 11787.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   EOL                  0    474      0    197      0    117      0     30      0      0
+   Metal Spacing       35    287      0   1004      0    416      0    238      0      3
+   Short                0   1091     64    502     10    259     42    105      0      6
+   eolKeepOut           0   2679      0    675      0    548      0    117      0      0
+   [INFO DRT-0267] cpu time = 01:59:13, elapsed time = 00:15:26, memory = 8092.02 (MB), peak = 9597.83 (MB)
+
+   [INFO DRT-0199]   Number of violations = 1949.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Metal Spacing       13     62      0    430      0     84      0     22      0      1
+   Short                0     90      4    108      1     40      1      4      0      0
+   eolKeepOut           0    426      0    124      0    107      0     15      0      0
+   [INFO DRT-0267] cpu time = 03:05:51, elapsed time = 00:23:50, memory = 9161.25 (MB), peak = 11327.35 (MB)
+
+Each iteration took 15 to 25 minutes on eight threads, with a peak of
+11.3 GB. M2 and M3 are 60% used at global route. A larger derating of M2
+and M3 should shorten detailed routing but was not tried.
+
+Results
+-------
+
+=============================  ==========  ============  ==============
+Figure                         Tree step   Global route  Detailed route
+=============================  ==========  ============  ==============
+setup WNS, SS (ps)             -7.9        -19.9         not reached
+setup TNS, SS (ps)             -28.1       -98.0         not reached
+hold WNS, FF (ps)              -9.5        -9.3          not reached
+overflow                                   0
+router markers                                           1,949 (iter. 1)
+utilization                    70%         70%
+=============================  ==========  ============  ==============
+
+The tree step used placement parasitics. The global-route column is after
+repair and legalization, with global-route parasitics.
+
+=============================  ========
+Step (eight threads)           Time
+=============================  ========
+pin access                     1:26
+global route                   0:17
+detailed route, pin access     1:14
+detailed route, iteration 0    15:26
+detailed route, iteration 1    23:50
+=============================  ========
+
+Not checked
+-----------
+
+- Detailed routing did not finish, so there is no final marker count, no
+  extracted timing at SS and FF, no ``6_final.odb`` and no GDS. ``finish.tcl``
+  and the GDS recipe have not run.
+- The overflow stop has not been seen to fail on a congested input. A run
+  with M2 to M6 derated by 0.9 is the intended bad input.
+- Hold repair stopped at -9.3 ps (RSZ-0064) on port inputs that had gained
+  only one hold buffer. The cause was not traced.
+- ``signoff`` was not run on any routed database.
