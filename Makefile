@@ -39,9 +39,42 @@ project-checks: $(TILE_BUILD)/3_place.odb
 early-tile: $(TILE_BUILD)/3_place.odb
 	signoff run signoff/dfc_tile.toml --early $< --out $(SIGNOFF_OUT)/early-tile
 
-# the cluster flow names the tile views by absolute path
-$(abspath $(TILE_BUILD))/%: $(TILE_BUILD)/%
-	@test -f $@
+early-cluster: $(CLUSTER_BUILD)/1_synth.v $(TILE_BUILD)/cts/dfc_tile_typical.lib $(TILE_BUILD)/cts/dfc_tile_fast.lib
+	signoff run signoff/dfc_cluster.toml -D tile_views=$(TILE_BUILD)/cts --early $< --out $(SIGNOFF_OUT)/early-cluster
 
-early-cluster: $(CLUSTER_BUILD)/1_synth.v $(TILE_BUILD)/dfc_tile_typical.lib $(TILE_BUILD)/dfc_tile_fast.lib
-	signoff run signoff/dfc_cluster.toml --early $< --out $(SIGNOFF_OUT)/early-cluster
+# sign-off of both levels from a clean checkout, then the project's own checks
+.PHONY: signoff signoff-tile signoff-cluster signoff-checks handoff
+
+SIGNOFF_LOGS := build/signoff-logs
+
+signoff:
+	mkdir -p $(SIGNOFF_LOGS)
+	-$(MAKE) signoff-tile 2>&1 | tee $(SIGNOFF_LOGS)/tile.log
+	-$(MAKE) signoff-cluster 2>&1 | tee $(SIGNOFF_LOGS)/cluster.log
+	-$(MAKE) -k signoff-checks 2>&1 | tee $(SIGNOFF_LOGS)/checks.log
+	$(MAKE) handoff
+	sh scripts/signoff_summary.sh $(SIGNOFF_LOGS)
+
+signoff-tile: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/1_synth.v
+	signoff run signoff/dfc_tile.toml
+
+signoff-cluster: $(CLUSTER_BUILD)/6_final.gds $(CLUSTER_BUILD)/1_synth.v $(TILE_FILES) $(TILE_BUILD)/dfc_tile_typical.lib
+	signoff run signoff/dfc_cluster.toml
+
+# the project's checks on the final databases
+signoff-checks: check-flat-timing check-clock-skew check-scan-cluster check-routed-tile check-routed-cluster \
+		check-fourstate
+	$(MAKE) check-scan-shift SCAN_ODB=$(TILE_BUILD)/6_final.odb
+	$(MAKE) check-slvt SLVT_TILE_ODB=$(TILE_BUILD)/6_final.odb SLVT_CLUSTER_ODB=$(CLUSTER_BUILD)/6_final.odb
+
+HANDOFF := build/handoff
+HANDOFF_TILE := $(addprefix $(TILE_BUILD)/,6_final.gds dfc_tile.lef dfc_tile_slow.lib dfc_tile_typical.lib \
+	dfc_tile_fast.lib 6_final.v 6_final.spef)
+HANDOFF_CLUSTER := $(addprefix $(CLUSTER_BUILD)/,6_final.gds dfc_cluster.lef dfc_cluster_slow.lib \
+	dfc_cluster_typical.lib dfc_cluster_fast.lib 6_final.v 6_final.spef)
+
+handoff: $(HANDOFF_TILE) $(HANDOFF_CLUSTER)
+	mkdir -p $(HANDOFF)/dfc_tile $(HANDOFF)/dfc_cluster
+	for file in $(HANDOFF_TILE) $(TILE_SDC); do cp $$file $(HANDOFF)/dfc_tile/$$(basename $$file | sed 's/^6_final/dfc_tile/'); done
+	for file in $(HANDOFF_CLUSTER) $(CLUSTER_SDC); do cp $$file $(HANDOFF)/dfc_cluster/$$(basename $$file | sed 's/^6_final/dfc_cluster/'); done
+	ls -l $(HANDOFF)/dfc_tile $(HANDOFF)/dfc_cluster

@@ -1,6 +1,10 @@
 include = ["signoff/dfc_cluster.limits.toml", "flow/dfc_cluster/dfc_cluster_bumps.toml"]
 design = "design.json"
 
+# the tile's routed views; the early check reads those from its clock tree database
+[vars]
+tile_views = "build/dfc_tile"
+
 [files]
 synth = "build/dfc_cluster/1_synth.v"
 odb = "build/dfc_cluster/6_final.odb"
@@ -16,9 +20,9 @@ sdc = ["constraints/dfc_cluster_shift.sdc"]
 
 [[macro]]
 name = "dfc_tile"
-lef = "build/dfc_tile/dfc_tile.lef"
+lef = "$tile_views/dfc_tile.lef"
 gds = "build/dfc_tile/6_final.gds"
-lib = { slow = "build/dfc_tile/dfc_tile_slow.lib", typical = "build/dfc_tile/dfc_tile_typical.lib", fast = "build/dfc_tile/dfc_tile_fast.lib" }
+lib = { slow = "$tile_views/dfc_tile_slow.lib", typical = "$tile_views/dfc_tile_typical.lib", fast = "$tile_views/dfc_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -30,3 +34,6 @@ reason = "the cluster's own scan flops are swapped in and stitched into chains 3
 scheme = "synchroniser"
 from = ["rst_n"]
 reason = "the router drives rst_n without a clock, and the two-stage wrapper synchronizes both of its edges"
+
+[power]
+workload = "peak_workload"

@@ -41,3 +41,6 @@ reason = "scan flops are swapped in and stitched into four chains after synthesi
 what = "unread_input"
 names = ["tok_in_data[47:39]"]
 reason = "the crossbar has already routed the token by its cluster and pe fields, so the tile reads only tag, slot and value"
+
+[power]
+workload = "peak_workload"

@@ -3,9 +3,17 @@ CLUSTER_FLOW := flow/dfc_cluster
 CLUSTER_RTL := $(filter-out $(wildcard rtl/dfc_tile*.v), $(sort $(wildcard rtl/*.v)))
 CLUSTER_SDC := constraints/dfc_cluster_func.sdc constraints/dfc_cluster_shift.sdc
 
-export TILE_LEF ?= $(abspath build/dfc_tile/dfc_tile.lef)
-export TILE_LIB_SLOW ?= $(abspath build/dfc_tile/dfc_tile_slow.lib)
-export TILE_LIB_FAST ?= $(abspath build/dfc_tile/dfc_tile_fast.lib)
+# The cluster is synthesized and placed on the tile's early views (from its
+# clock tree database), and builds its tree and routes on the routed tile's
+# views, whose clock tree path the tree builder balances against.
+TILE_EARLY_VIEWS_DIR := build/dfc_tile/cts
+TILE_VIEWS_DIR := build/dfc_tile
+TILE_EARLY_FILES := $(addprefix $(TILE_EARLY_VIEWS_DIR)/,dfc_tile.lef dfc_tile_slow.lib dfc_tile_fast.lib)
+TILE_FILES := $(addprefix $(TILE_VIEWS_DIR)/,dfc_tile.lef dfc_tile_slow.lib dfc_tile_fast.lib)
+tile_views = TILE_LEF=$(abspath $(1)/dfc_tile.lef) TILE_LIB_SLOW=$(abspath $(1)/dfc_tile_slow.lib) \
+	TILE_LIB_FAST=$(abspath $(1)/dfc_tile_fast.lib)
+CLUSTER_EARLY = $(call tile_views,$(TILE_EARLY_VIEWS_DIR))
+CLUSTER_FINAL = $(call tile_views,$(TILE_VIEWS_DIR))
 
 # The platform sets DONT_USE_CELLS itself, so the list is given in full here.
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
@@ -19,42 +27,91 @@ CLUSTER_ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 CLUSTER_OPENROAD = openroad -no_init -exit -threads 4 -log
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-bumps cluster-check cluster-check-bad
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final cluster-bumps cluster-check cluster-check-bad
 
 cluster-synth: $(CLUSTER_BUILD)/1_synth.v
 cluster-floorplan: $(CLUSTER_BUILD)/2_2_pdn.odb
 cluster-place: $(CLUSTER_BUILD)/3_3_place.odb
+cluster-cts: $(CLUSTER_BUILD)/4_cts.odb
+cluster-route: $(CLUSTER_BUILD)/5_route.odb
+cluster-final: $(CLUSTER_BUILD)/6_final.gds
 cluster-bumps: $(CLUSTER_FLOW)/dfc_cluster_bumps.toml
 
-$(CLUSTER_BUILD)/1_synth.v: $(CLUSTER_RTL) $(CLUSTER_FLOW)/config.mk $(CLUSTER_SDC) $(TILE_LIB_SLOW)
-	$(CLUSTER_ORFS) synth
+$(CLUSTER_BUILD)/1_synth.v: $(CLUSTER_RTL) $(CLUSTER_FLOW)/config.mk $(CLUSTER_SDC) $(TILE_EARLY_FILES)
+	$(CLUSTER_EARLY) $(CLUSTER_ORFS) synth
 	cp $(CLUSTER_BUILD)/orfs/results/asap7/dfc_cluster/base/1_2_yosys.v $@
 	cp $(CLUSTER_BUILD)/orfs/reports/asap7/dfc_cluster/base/synth_stat.txt $(CLUSTER_BUILD)/1_synth_stat.txt
 
-$(CLUSTER_BUILD)/2_1_floorplan.odb: $(CLUSTER_BUILD)/1_synth.v $(CLUSTER_FLOW)/floorplan.tcl $(TILE_LEF)
-	$(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/2_1_floorplan.log $(CLUSTER_FLOW)/floorplan.tcl
+$(CLUSTER_BUILD)/2_1_floorplan.odb: $(CLUSTER_BUILD)/1_synth.v $(CLUSTER_FLOW)/floorplan.tcl $(TILE_EARLY_FILES)
+	$(CLUSTER_EARLY) $(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/2_1_floorplan.log $(CLUSTER_FLOW)/floorplan.tcl
 
 $(CLUSTER_BUILD)/2_2_pdn.odb: $(CLUSTER_BUILD)/2_1_floorplan.odb $(CLUSTER_FLOW)/pdn.tcl
-	$(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/2_2_pdn.log $(CLUSTER_FLOW)/pdn.tcl
+	$(CLUSTER_EARLY) $(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/2_2_pdn.log $(CLUSTER_FLOW)/pdn.tcl
 
 $(CLUSTER_BUILD)/3_3_place.odb: $(CLUSTER_BUILD)/2_2_pdn.odb $(CLUSTER_FLOW)/place.tcl \
-		flow/common/scan_stitch.tcl $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
-	$(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/3_place.log $(CLUSTER_FLOW)/place.tcl
+		flow/common/scan_stitch.tcl $(TILE_EARLY_FILES)
+	$(CLUSTER_EARLY) $(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/3_place.log $(CLUSTER_FLOW)/place.tcl
+
+# The band's tree does not see the tiles, so it is built on the early views.
+$(CLUSTER_BUILD)/4_1_band.odb: $(CLUSTER_BUILD)/3_3_place.odb $(CLUSTER_FLOW)/cts_band.tcl $(CLUSTER_SDC)
+	$(CLUSTER_EARLY) $(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/4_1_band.log $(CLUSTER_FLOW)/cts_band.tcl
+
+$(CLUSTER_BUILD)/4_cts.odb: $(CLUSTER_BUILD)/4_1_band.odb $(CLUSTER_FLOW)/cts.tcl $(CLUSTER_SDC) $(TILE_FILES) \
+		$(TILE_VIEWS_DIR)/dfc_tile_slow.insertion $(TILE_VIEWS_DIR)/dfc_tile_fast.insertion
+	$(CLUSTER_FINAL) $(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/4_cts.log $(CLUSTER_FLOW)/cts.tcl
+
+CLUSTER_ROUTE_THREADS ?= 8
+
+$(CLUSTER_BUILD)/5_route.odb: $(CLUSTER_BUILD)/4_cts.odb $(CLUSTER_FLOW)/route.tcl $(CLUSTER_SDC)
+	$(CLUSTER_FINAL) openroad -no_init -exit -threads $(CLUSTER_ROUTE_THREADS) -log $(CLUSTER_BUILD)/5_route.log $(CLUSTER_FLOW)/route.tcl
+
+$(CLUSTER_BUILD)/5_eco.odb: $(CLUSTER_BUILD)/5_route.odb $(CLUSTER_FLOW)/eco.tcl flow/common/eco.tcl $(CLUSTER_SDC)
+	$(CLUSTER_FINAL) openroad -no_init -exit -threads $(CLUSTER_ROUTE_THREADS) -log $(CLUSTER_BUILD)/5_eco.log $(CLUSTER_FLOW)/eco.tcl
+
+$(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.v $(CLUSTER_BUILD)/6_final.spef: $(CLUSTER_BUILD)/6_final.odb
+
+$(CLUSTER_BUILD)/6_final.odb: $(CLUSTER_BUILD)/5_eco.odb $(CLUSTER_FLOW)/finish.tcl $(CLUSTER_SDC)
+	$(CLUSTER_FINAL) $(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/6_final.log $(CLUSTER_FLOW)/finish.tcl
+
+# KLayout resolves the LEF paths in the .lyt from the folder of the DEF, and the
+# tile's cells come from its own GDS.
+CLUSTER_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+$(CLUSTER_BUILD)/6_final.gds: $(CLUSTER_BUILD)/6_final.def $(TILE_VIEWS_DIR)/6_final.gds
+	cp $(CLUSTER_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CLUSTER_BUILD)/klayout_tech.lef
+	cp $(TILE_VIEWS_DIR)/dfc_tile.lef $(CLUSTER_BUILD)/klayout_dfc_tile.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(CLUSTER_PLATFORM)/KLayout/asap7.lyt --output $(CLUSTER_BUILD)/klayout.lyt \
+		--lef-files $(CLUSTER_BUILD)/klayout_tech.lef $(CLUSTER_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(CLUSTER_BUILD)/klayout_dfc_tile.lef --reference-dir $(CLUSTER_BUILD)
+	set -o pipefail; klayout -zz -rd design_name=dfc_cluster -rd in_def=$(CLUSTER_BUILD)/6_final.def \
+		-rd in_files="$(CLUSTER_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(TILE_VIEWS_DIR)/6_final.gds" -rd seal_file= \
+		-rd out_file=$@ -rd tech_file=$(CLUSTER_BUILD)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CLUSTER_BUILD)/6_gds.log
+
+# hand-off views, one corner a session
+$(CLUSTER_BUILD)/dfc_cluster_slow.lib: $(CLUSTER_BUILD)/dfc_cluster.lef
+
+$(CLUSTER_BUILD)/dfc_cluster.lef: $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_FLOW)/views.tcl
+	CLUSTER_VIEW_CORNER=slow $(CLUSTER_FINAL) $(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/views_slow.log $(CLUSTER_FLOW)/views.tcl
+
+$(CLUSTER_BUILD)/dfc_cluster_%.lib: $(CLUSTER_BUILD)/dfc_cluster.lef $(TILE_VIEWS_DIR)/dfc_tile_%.lib
+	CLUSTER_VIEW_CORNER=$* $(CLUSTER_FINAL) $(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/views_$*.log $(CLUSTER_FLOW)/views.tcl
 
 $(CLUSTER_FLOW)/dfc_cluster_bumps.toml: $(CLUSTER_BUILD)/2_2_pdn.odb $(CLUSTER_FLOW)/bumps.tcl
-	$(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/bumps.log $(CLUSTER_FLOW)/bumps.tcl
+	$(CLUSTER_EARLY) $(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/bumps.log $(CLUSTER_FLOW)/bumps.tcl
 
 cluster-check: $(CLUSTER_BUILD)/3_3_place.odb
-	CHECK_DB=$< $(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/check_floorplan.log scripts/check_cluster_floorplan.tcl
+	CHECK_DB=$< $(CLUSTER_EARLY) $(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/check_floorplan.log scripts/check_cluster_floorplan.tcl
 
 # The check must reject a floorplan with a moved tile, a mirrored tile and two pins swapped.
 cluster-check-bad: $(CLUSTER_BUILD)/3_3_place.odb
 	! CHECK_DB=$< CHECK_EDIT=tests/cases/cluster_floorplan_bad.tcl \
-		$(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/check_floorplan_bad.log scripts/check_cluster_floorplan.tcl
+		$(CLUSTER_EARLY) $(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/check_floorplan_bad.log scripts/check_cluster_floorplan.tcl
 
 .PHONY: cluster-image
 cluster-image: $(CLUSTER_BUILD)/3_place.png
 
 $(CLUSTER_BUILD)/3_place.png: $(CLUSTER_BUILD)/3_3_place.odb $(CLUSTER_FLOW)/image.tcl $(CLUSTER_FLOW)/image.py
-	openroad -no_init -exit $(CLUSTER_FLOW)/image.tcl
+	$(CLUSTER_EARLY) openroad -no_init -exit $(CLUSTER_FLOW)/image.tcl
 	python3 $(CLUSTER_FLOW)/image.py $(CLUSTER_BUILD)/3_place_cells.txt $@ 640

@@ -1,7 +1,7 @@
 set vt_list LVT
 set corners {slow fast}
 source flow/common/platform.tcl
-read_db build/dfc_tile/5_route.odb
+read_db build/dfc_tile/5_eco.odb
 
 # filler
 # Decap cells are left out because, placed after routing, their M1 can break
@@ -11,6 +11,7 @@ check_placement
 global_connect
 write_db build/dfc_tile/6_final.odb
 write_def build/dfc_tile/6_final.def
+write_verilog build/dfc_tile/6_final.v
 
 # extraction
 # Parasitics are extracted only after the database and DEF are written,

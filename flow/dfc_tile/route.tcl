@@ -7,10 +7,15 @@ set sdc_file constraints/dfc_tile_func.sdc
 source flow/common/read_constraints.tcl
 
 # global route
-# The platform derates M2 to M7 by a quarter. The same derating is kept for the
-# tile, whose routing stops at M6. On overflow the run stops and keeps the
-# database and the congestion report for the viewer.
+# The platform derates M2 to M7 by a quarter. In the first routing run M2 and
+# M3 were 60% used at global route while M4 to M6 were 33%, 24% and 6% used,
+# and the detailed router's markers were almost all on M2 and M3 (11,787 after
+# iteration 0, 24 minutes for iteration 1). M2 and M3 are therefore derated by
+# a half and four tenths, which moves demand to M4 and M5. On overflow the run
+# stops and keeps the database and the congestion report for the viewer.
 set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
 set_routing_layers -signal M2-M6 -clock M4-M6
 pin_access
 if {[catch {global_route -congestion_report_file build/dfc_tile/5_1_congestion.rpt -verbose} message]} {

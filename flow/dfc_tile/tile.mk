@@ -20,7 +20,7 @@ TILE_ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 TILE_OPENROAD = openroad -no_init -exit -threads 4
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-image tile-sizing tile-check tile-check-cases
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-early-views tile-image tile-sizing tile-check tile-check-cases
 
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
@@ -29,6 +29,7 @@ tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-route: $(TILE_BUILD)/5_route.odb
 tile-final: $(TILE_BUILD)/6_final.gds
 tile-views: $(TILE_BUILD)/dfc_tile.lef $(TILE_BUILD)/dfc_tile_typical.lib $(TILE_BUILD)/dfc_tile_fast.lib
+tile-early-views: $(TILE_BUILD)/cts/dfc_tile.lef $(TILE_BUILD)/cts/dfc_tile_typical.lib $(TILE_BUILD)/cts/dfc_tile_fast.lib
 tile-image: $(TILE_BUILD)/3_place.png
 
 $(TILE_BUILD)/1_synth.v: $(TILE_RTL) $(TILE_FLOW)/config.mk $(TILE_SDC)
@@ -52,13 +53,18 @@ $(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_floorplan.odb $(TILE_FLOW)/place.tcl 
 $(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb $(TILE_FLOW)/cts.tcl $(TILE_SDC)
 	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/4_cts.log $(TILE_FLOW)/cts.tcl
 
-# the router alone may use eight threads
+# the router alone may use more threads (ten, pinned, while the cluster runs on four)
+TILE_ROUTE_THREADS ?= 10
 $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/4_cts.odb $(TILE_FLOW)/route.tcl $(TILE_SDC)
-	openroad -no_init -exit -threads 8 -log $(TILE_BUILD)/logs/5_route.log $(TILE_FLOW)/route.tcl
+	openroad -no_init -exit -threads $(TILE_ROUTE_THREADS) -log $(TILE_BUILD)/logs/5_route.log $(TILE_FLOW)/route.tcl
 
 $(TILE_BUILD)/6_final.def: $(TILE_BUILD)/6_final.odb
 
-$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_route.odb $(TILE_FLOW)/finish.tcl $(TILE_SDC)
+# hold misses left by repair, buffered on the routed database
+$(TILE_BUILD)/5_eco.odb: $(TILE_BUILD)/5_route.odb $(TILE_FLOW)/eco.tcl flow/common/eco.tcl $(TILE_SDC)
+	openroad -no_init -exit -threads $(TILE_ROUTE_THREADS) -log $(TILE_BUILD)/logs/5_eco.log $(TILE_FLOW)/eco.tcl
+
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_eco.odb $(TILE_FLOW)/finish.tcl $(TILE_SDC)
 	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/6_final.log $(TILE_FLOW)/finish.tcl
 
 # KLayout resolves the LEF paths in the .lyt from the folder of the DEF, so
@@ -76,17 +82,38 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def
 		-rd out_file=$@ -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE_BUILD)/logs/6_gds.log
 
-# views from the clock tree database, one corner a session
-$(TILE_BUILD)/dfc_tile_slow.lib: $(TILE_BUILD)/dfc_tile.lef
+# views, one corner a session: early ones from the clock tree database for the
+# cluster's synthesis and placement, and routed ones for its tree and sign-off
+TILE_VIEWS = TILE_VIEW_SOURCE=final $(TILE_OPENROAD)
+TILE_EARLY_VIEWS = TILE_VIEW_SOURCE=cts $(TILE_OPENROAD)
 
-$(TILE_BUILD)/dfc_tile.lef: $(TILE_BUILD)/4_cts.odb $(TILE_FLOW)/views.tcl
-	TILE_VIEW_CORNER=slow $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/views_slow.log $(TILE_FLOW)/views.tcl
+$(TILE_BUILD)/6_final.spef $(TILE_BUILD)/6_final.v: $(TILE_BUILD)/6_final.odb
+
+$(TILE_BUILD)/dfc_tile_slow.lib $(TILE_BUILD)/dfc_tile_slow.insertion: $(TILE_BUILD)/dfc_tile.lef
+
+$(TILE_BUILD)/dfc_tile_fast.insertion: $(TILE_BUILD)/dfc_tile_fast.lib
+
+$(TILE_BUILD)/dfc_tile.lef: $(TILE_BUILD)/6_final.odb $(TILE_FLOW)/views.tcl
+	TILE_VIEW_CORNER=slow $(TILE_VIEWS) -log $(TILE_BUILD)/logs/views_slow.log $(TILE_FLOW)/views.tcl
 
 $(TILE_BUILD)/dfc_tile_typical.lib: $(TILE_BUILD)/dfc_tile.lef
-	TILE_VIEW_CORNER=typical $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/views_typical.log $(TILE_FLOW)/views.tcl
+	TILE_VIEW_CORNER=typical $(TILE_VIEWS) -log $(TILE_BUILD)/logs/views_typical.log $(TILE_FLOW)/views.tcl
 
 $(TILE_BUILD)/dfc_tile_fast.lib: $(TILE_BUILD)/dfc_tile.lef
-	TILE_VIEW_CORNER=fast $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/views_fast.log $(TILE_FLOW)/views.tcl
+	TILE_VIEW_CORNER=fast $(TILE_VIEWS) -log $(TILE_BUILD)/logs/views_fast.log $(TILE_FLOW)/views.tcl
+
+$(TILE_BUILD)/cts/dfc_tile_slow.lib $(TILE_BUILD)/cts/dfc_tile_slow.insertion: $(TILE_BUILD)/cts/dfc_tile.lef
+
+$(TILE_BUILD)/cts/dfc_tile_fast.insertion: $(TILE_BUILD)/cts/dfc_tile_fast.lib
+
+$(TILE_BUILD)/cts/dfc_tile.lef: $(TILE_BUILD)/4_cts.odb $(TILE_FLOW)/views.tcl
+	TILE_VIEW_CORNER=slow $(TILE_EARLY_VIEWS) -log $(TILE_BUILD)/logs/views_cts_slow.log $(TILE_FLOW)/views.tcl
+
+$(TILE_BUILD)/cts/dfc_tile_typical.lib: $(TILE_BUILD)/cts/dfc_tile.lef
+	TILE_VIEW_CORNER=typical $(TILE_EARLY_VIEWS) -log $(TILE_BUILD)/logs/views_cts_typical.log $(TILE_FLOW)/views.tcl
+
+$(TILE_BUILD)/cts/dfc_tile_fast.lib: $(TILE_BUILD)/cts/dfc_tile.lef
+	TILE_VIEW_CORNER=fast $(TILE_EARLY_VIEWS) -log $(TILE_BUILD)/logs/views_cts_fast.log $(TILE_FLOW)/views.tcl
 
 $(TILE_BUILD)/3_place.png: $(TILE_BUILD)/3_place.odb $(TILE_FLOW)/image.tcl $(TILE_FLOW)/image.py
 	$(TILE_OPENROAD) $(TILE_FLOW)/image.tcl

@@ -3,9 +3,23 @@ set corner $::env(TILE_VIEW_CORNER)
 set vt_list LVT
 set corners [list $corner]
 source flow/common/platform.tcl
-read_db build/dfc_tile/4_cts.odb
-source flow/common/settings.tcl
-set_wire_rc -clock -layer M5
+
+# The routed views come from the extracted final database. The early views,
+# from the clock tree database on estimated wires, let the cluster be
+# synthesized and placed while the tile is routed.
+if {$::env(TILE_VIEW_SOURCE) eq "final"} {
+    set view_dir build/dfc_tile
+    read_db build/dfc_tile/6_final.odb
+    source flow/common/settings.tcl
+    read_spef build/dfc_tile/6_final.spef
+} else {
+    set view_dir build/dfc_tile/cts
+    file mkdir $view_dir
+    read_db build/dfc_tile/4_cts.odb
+    source flow/common/settings.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 # The clock gates whose ENA is tied high pass only a falling edge in OpenSTA.
 # Their ENA pins are left floating in this session, which is not saved, so
@@ -30,7 +44,7 @@ set narrowed {\1 [delete_from_list [all_inputs] [get_ports clk]]}
 if {[regsub -all $pattern $constraints $narrowed constraints] != 1} {
     error "constraints/dfc_tile_func.sdc: expected one set_driving_cell on all inputs"
 }
-set sdc_file build/dfc_tile/views_$corner.sdc
+set sdc_file $view_dir/views_$corner.sdc
 set file [open $sdc_file w]
 puts -nonewline $file $constraints
 close $file
@@ -38,10 +52,13 @@ set ::clock_tree_built 1
 source flow/common/read_constraints.tcl
 set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
-puts [format "insertion delay %s %.1f" $corner [mean_clock_arrival core_clk]]
-write_timing_model -library_name dfc_tile_$corner build/dfc_tile/dfc_tile_$corner.lib
+set insertion [mean_clock_arrival core_clk]
+puts [format "insertion delay %s %.1f" $corner $insertion]
+set file [open $view_dir/dfc_tile_$corner.insertion w]
+puts $file [format %.1f $insertion]
+close $file
+write_timing_model -library_name dfc_tile_$corner $view_dir/dfc_tile_$corner.lib
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers build/dfc_tile/dfc_tile.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/dfc_tile.lef
 }

@@ -1,0 +1,16 @@
+set vt_list LVT
+set corners {slow fast}
+source flow/common/platform.tcl
+
+read_lef $::env(TILE_LEF)
+read_liberty -corner slow $::env(TILE_LIB_SLOW)
+read_liberty -corner fast $::env(TILE_LIB_FAST)
+
+read_db build/dfc_cluster/5_route.odb
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set sdc_file constraints/dfc_cluster_func.sdc
+set eco_hold_margin 2
+set eco_out build/dfc_cluster/5_eco.odb
+source flow/common/eco.tcl

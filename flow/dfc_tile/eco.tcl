@@ -1,0 +1,13 @@
+set vt_list LVT
+set corners {slow fast}
+source flow/common/platform.tcl
+read_db build/dfc_tile/5_route.odb
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+set sdc_file constraints/dfc_tile_func.sdc
+set eco_hold_margin 2
+set eco_out build/dfc_tile/5_eco.odb
+source flow/common/eco.tcl
