@@ -8,6 +8,7 @@ include flow/dfc_tile/tile.mk
 include flow/dfc_cluster/cluster.mk
 include model/protocol/model.mk
 include scripts/checks.mk
+include scripts/flat.mk
 
 SIGNOFF_OUT := build/signoff-runs
 

@@ -47,7 +47,9 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # cluster and the router ports leave reset within the cycles the interface allows.
 # The zero input delay only keeps check_setup from listing the port. The maximum delay
 # below replaces its setup check.
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# It is given at the clock's edge, not at the mean arrival, because the
+# reference pin's latency would otherwise count into the bound.
+set_input_delay 0 -clock core_clk [get_ports rst_n]
 set_max_delay 600 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer absorbs metastability, and an asynchronous input has no hold check.
 set_false_path -hold -from [get_ports rst_n]

@@ -82,41 +82,79 @@ Each iteration took 15 to 25 minutes on eight threads, with a peak of
 11.3 GB. M2 and M3 are 60% used at global route. A larger derating of M2
 and M3 should shorten detailed routing but was not tried.
 
+Second run (route2)
+-------------------
+
+M2 and M3 are now derated by 0.5 and 0.4 at global route, the other layers
+by 0.25. Demand moved up: M4 rose from 33% to 43% and M5 from 24% to 37%,
+while M2 and M3 stand at 67% of their smaller resource. The detailed router
+started from 9,511 markers instead of 11,787 and finished clean after seven
+iterations in 63 minutes on ten threads::
+
+   [INFO DRT-0199]   Number of violations = 9511.
+   [INFO DRT-0199]   Number of violations = 1590.
+   [INFO DRT-0199]   Number of violations = 1280.
+   [INFO DRT-0199]   Number of violations = 28.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 09:25:47, elapsed time = 01:02:58, memory = 8604.69 (MB), peak = 11668.56 (MB)
+
+``finish.tcl`` then placed fillers, extracted with OpenRCX and reported
+with the SPEF read at each corner. The clock's insertion delay grew from
+205.3 ps at the tree step to 232.5 ps at SS (126.3 to 136.2 ps at FF).
+
+The worst setup path is a port input, ``tok_in_data[14]`` into
+``in_data_q[14]``, which carries one input buffer and two hold buffers. Its
+register is clocked 22 ps before the mean at SS, and the 5% derate on the
+clock paths costs another 20 ps::
+
+   253.4 1179.4 ^ input external delay
+   ...
+   1258.3   data arrival time
+   199.4 1310.4   clock network delay (propagated)
+   -7.0   slack (VIOLATED)
+
+The worst hold paths are the same kind of port register at FF, from
+``scan_in[3]`` and ``cfg_index``, where the register is clocked 29 ps after
+the mean. Hold repair at global route stopped with RSZ-0064 because these
+endpoints have too little setup slack to take another buffer. The spread of
+the tile's own registers is large: the finish report gives 189.3 ps against
+275.7 ps at FF between two registers of the frame.
+
 Results
 -------
 
-=============================  ==========  ============  ==============
-Figure                         Tree step   Global route  Detailed route
-=============================  ==========  ============  ==============
-setup WNS, SS (ps)             -7.9        -19.9         not reached
-setup TNS, SS (ps)             -28.1       -98.0         not reached
-hold WNS, FF (ps)              -9.5        -9.3          not reached
-overflow                                   0
-router markers                                           1,949 (iter. 1)
-utilization                    70%         70%
-=============================  ==========  ============  ==============
+==========================  =========  ============  ===============
+Figure                      Tree step  Global route  Final (route2)
+==========================  =========  ============  ===============
+setup WNS, SS (ps)          -7.9       -12.2         -7.0
+setup TNS, SS (ps)          -28.1      -157.3        -87.2
+hold WNS, FF (ps)           -9.5       -9.7          -12.3
+hold WNS, FF, scan_en free  -33.3                    -15.7
+insertion delay SS/FF (ps)  205/126                  232.5/136.2
+router markers                                       0
+utilization                 70%        71%           71%
+==========================  =========  ============  ===============
 
-The tree step used placement parasitics. The global-route column is after
-repair and legalization, with global-route parasitics.
+The global-route column is after repair (399 hold buffers), with
+global-route parasitics, and the final column is with extracted parasitics.
+``signoff`` judges the final database (see the sign-off record).
 
-=============================  ========
-Step (eight threads)           Time
-=============================  ========
-pin access                     1:26
-global route                   0:17
-detailed route, pin access     1:14
-detailed route, iteration 0    15:26
-detailed route, iteration 1    23:50
-=============================  ========
+ECO stage
+---------
+
+``flow/common/eco.tcl`` buffers the hold misses left on the routed
+database, at the register pin, where the setup slack allows, and routes the
+changed nets incrementally. On route2 it added 41 buffers (35 endpoints had
+too little setup slack), but its detailed route read guides for all 287,056
+pieces of every net, and was stopped at 628,593 markers in iteration 0. The
+stage is kept as ``make tile-eco`` and is not part of the flow, and the
+final database is the routed one.
 
 Not checked
 -----------
 
-- Detailed routing did not finish, so there is no final marker count, no
-  extracted timing at SS and FF, no ``6_final.odb`` and no GDS. ``finish.tcl``
-  and the GDS recipe have not run.
-- The overflow stop has not been seen to fail on a congested input. A run
-  with M2 to M6 derated by 0.9 is the intended bad input.
-- Hold repair stopped at -9.3 ps (RSZ-0064) on port inputs that had gained
-  only one hold buffer. The cause was not traced.
-- ``signoff`` was not run on any routed database.
+- The overflow stop has not been seen to fail on a congested input.
+- The hold misses on the port registers are not repaired. Their cause is the
+  port budget (0 ps minimum input delay at the mean arrival) against
+  registers clocked late at FF, with too little setup slack left for a buffer.

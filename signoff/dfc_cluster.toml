@@ -36,4 +36,4 @@ from = ["rst_n"]
 reason = "the router drives rst_n without a clock, and the two-stage wrapper synchronizes both of its edges"
 
 [power]
-workload = "peak_workload"
+workload = "test=peak_workload,seed=1"

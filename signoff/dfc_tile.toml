@@ -39,8 +39,14 @@ reason = "scan flops are swapped in and stitched into four chains after synthesi
 
 [[allow]]
 what = "unread_input"
-names = ["tok_in_data[47:39]"]
+names = ["tok_in_data[39]", "tok_in_data[40]", "tok_in_data[41]", "tok_in_data[42]", "tok_in_data[43]",
+         "tok_in_data[44]", "tok_in_data[45]", "tok_in_data[46]", "tok_in_data[47]"]
 reason = "the crossbar has already routed the token by its cluster and pe fields, so the tile reads only tag, slot and value"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[31]"]
+reason = "bit 31 is reserved in the template word and ignored in the init word, so no register keeps it"
+
 [power]
-workload = "peak_workload"
+workload = "test=peak_workload,seed=1"

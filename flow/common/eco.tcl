@@ -5,6 +5,7 @@ source flow/common/settings.tcl
 source flow/common/read_constraints.tcl
 
 set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set tied_enables {}
 foreach gate [get_cells -filter "ref_name=~ICG*"] {
     set enable [get_pins -of_objects $gate -filter "lib_pin_name==ENA"]
@@ -28,6 +29,21 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# nothing to mend
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set misses [llength [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin]]
+unset_path_exceptions -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+if {!$misses} {
+    puts "no hold misses within the margin, database unchanged"
+    foreach {enable net} $tied_enables {
+        connect_pin [get_nets $net] [get_pins $enable]
+    }
+    write_db $eco_out
+    return
+}
+
 # snapshot
 global_route -start_incremental
 set before {}
@@ -46,16 +62,37 @@ set hold_count 0
 for {set round 0} {$round < 6} {incr round} {
     set paths [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin -group_path_count 500 -endpoint_path_count 1]
     if {![llength $paths]} break
+    # path ends do not survive an edit, so the endpoints are named first
+    set endpoints {}
     foreach path $paths {
-        set pin [get_property $path endpoint]
-        set net [get_nets -of_objects $pin]
-        set location [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    set added 0
+    foreach name $endpoints {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin]} {
+            if {[get_property $pin slack_max] < 20} {
+                puts "hold miss left, setup too close: $name"
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            set cell [get_cells -of_objects $pin]
+            set loads [list -load_pins $pin]
+        } else {
+            # an output port: the buffer goes behind the port's driver
+            set net [get_nets -of_objects [get_ports $name]]
+            set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+            set loads {}
+        }
+        incr added
+        set location [[sta::sta_to_db_inst [lindex $cell 0]] getLocation]
         incr hold_count
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins $pin \
-            -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net {*}$loads \
+            -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
             -buffer_name eco_hold$hold_count -net_name eco_hold_net$hold_count
     }
     puts "hold round $round: [llength $paths] endpoints, $hold_count buffers"
+    if {!$added} break
 }
 unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]

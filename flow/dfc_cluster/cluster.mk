@@ -65,12 +65,13 @@ CLUSTER_ROUTE_THREADS ?= 8
 $(CLUSTER_BUILD)/5_route.odb: $(CLUSTER_BUILD)/4_cts.odb $(CLUSTER_FLOW)/route.tcl $(CLUSTER_SDC)
 	$(CLUSTER_FINAL) openroad -no_init -exit -threads $(CLUSTER_ROUTE_THREADS) -log $(CLUSTER_BUILD)/5_route.log $(CLUSTER_FLOW)/route.tcl
 
-$(CLUSTER_BUILD)/5_eco.odb: $(CLUSTER_BUILD)/5_route.odb $(CLUSTER_FLOW)/eco.tcl flow/common/eco.tcl $(CLUSTER_SDC)
+.PHONY: cluster-eco
+cluster-eco: $(CLUSTER_BUILD)/5_route.odb $(CLUSTER_FLOW)/eco.tcl flow/common/eco.tcl $(CLUSTER_SDC)
 	$(CLUSTER_FINAL) openroad -no_init -exit -threads $(CLUSTER_ROUTE_THREADS) -log $(CLUSTER_BUILD)/5_eco.log $(CLUSTER_FLOW)/eco.tcl
 
 $(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.v $(CLUSTER_BUILD)/6_final.spef: $(CLUSTER_BUILD)/6_final.odb
 
-$(CLUSTER_BUILD)/6_final.odb: $(CLUSTER_BUILD)/5_eco.odb $(CLUSTER_FLOW)/finish.tcl $(CLUSTER_SDC)
+$(CLUSTER_BUILD)/6_final.odb: $(CLUSTER_BUILD)/5_route.odb $(CLUSTER_FLOW)/finish.tcl $(CLUSTER_SDC)
 	$(CLUSTER_FINAL) $(CLUSTER_OPENROAD) $(CLUSTER_BUILD)/6_final.log $(CLUSTER_FLOW)/finish.tcl
 
 # KLayout resolves the LEF paths in the .lyt from the folder of the DEF, and the

@@ -2,7 +2,7 @@ TILE_BUILD := build/dfc_tile
 TILE_FLOW := flow/dfc_tile
 TILE_RTL := $(sort $(wildcard rtl/dfc_tile*.v)) rtl/dfc_clock_gate.v
 TILE_SDC := constraints/dfc_tile_func.sdc constraints/dfc_tile_shift.sdc
-TILE_COMMON := $(wildcard flow/common/*.tcl)
+TILE_COMMON := $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl))
 TILE_VARIANT ?= base
 TILE_CONTEXTS ?= 24
 
@@ -60,11 +60,14 @@ $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/4_cts.odb $(TILE_FLOW)/route.tcl $(TILE
 
 $(TILE_BUILD)/6_final.def: $(TILE_BUILD)/6_final.odb
 
-# hold misses left by repair, buffered on the routed database
-$(TILE_BUILD)/5_eco.odb: $(TILE_BUILD)/5_route.odb $(TILE_FLOW)/eco.tcl flow/common/eco.tcl $(TILE_SDC)
+# Hold misses left by repair, buffered on the routed database. The stage is
+# not part of the flow yet: its detailed route read guides for every net and
+# was stopped at 398,007 markers halfway through iteration 0.
+.PHONY: tile-eco
+tile-eco: $(TILE_BUILD)/5_route.odb $(TILE_FLOW)/eco.tcl flow/common/eco.tcl $(TILE_SDC)
 	openroad -no_init -exit -threads $(TILE_ROUTE_THREADS) -log $(TILE_BUILD)/logs/5_eco.log $(TILE_FLOW)/eco.tcl
 
-$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_eco.odb $(TILE_FLOW)/finish.tcl $(TILE_SDC)
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_route.odb $(TILE_FLOW)/finish.tcl $(TILE_SDC)
 	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/6_final.log $(TILE_FLOW)/finish.tcl
 
 # KLayout resolves the LEF paths in the .lyt from the folder of the DEF, so
