@@ -9,6 +9,7 @@ include flow/dfc_cluster/cluster.mk
 include model/protocol/model.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/routed.mk
 
 SIGNOFF_OUT := build/signoff-runs
 
@@ -64,7 +65,7 @@ signoff-cluster: $(CLUSTER_BUILD)/6_final.gds $(CLUSTER_BUILD)/1_synth.v $(TILE_
 
 # the project's checks on the final databases
 signoff-checks: check-flat-timing check-clock-skew check-scan-cluster check-routed-tile check-routed-cluster \
-		check-fourstate
+		check-fourstate check-flat-cases check-routed-cases
 	$(MAKE) check-scan-shift SCAN_ODB=$(TILE_BUILD)/6_final.odb
 	$(MAKE) check-slvt SLVT_TILE_ODB=$(TILE_BUILD)/6_final.odb SLVT_CLUSTER_ODB=$(CLUSTER_BUILD)/6_final.odb
 

@@ -35,7 +35,9 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # tile branch
-# The band's tree is built in a session of its own, because a second tree in
+# Buffers and nets get different names, because insert_buffer numbers both
+# from one counter, and a cell and a net of one name stop Yosys from reading
+# the netlist. The band's tree is built in a session of its own, because a second tree in
 # one session stops with CTS-0065. The tree builder's tree for the eight clk
 # pins alone spread them over 190 ps, so the branch is an H-tree placed by
 # hand: a buffer beside each pin, one between each pair of columns, one on
@@ -129,7 +131,7 @@ while {$sign * $offset > 6 && $delay_count < 64} {
     set location [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [lindex $head 0]]]] getLocation]
     set delay [get_full_name [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $root_net -load_pins $head \
         -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-        -buffer_name ${side}_clk_delay -net_name ${side}_clk_delay]]
+        -buffer_name ${side}_clk_delay -net_name ${side}_clk_delay_net]]
     set head [get_pins $delay/A]
     set offset [tile_register_offset slow]
     puts [format "tile registers against band, slow, %d delay buffers on the %s side: %.1f ps" $delay_count $side $offset]

@@ -53,7 +53,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# timing repair
+# electrical and timing repair
+# The first routed cluster had 225 pins over the 320 ps slew limit at SS, so
+# slew and capacitance are repaired on global-route parasitics first.
+# buffer_ports here stops with a floating point exception in the detailed
+# placer (Opendp::pointOffMacro), so 32 ports still meet logic directly.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
