@@ -80,3 +80,13 @@ handoff: $(HANDOFF_TILE) $(HANDOFF_CLUSTER)
 	for file in $(HANDOFF_TILE) $(TILE_SDC); do cp $$file $(HANDOFF)/dfc_tile/$$(basename $$file | sed 's/^6_final/dfc_tile/'); done
 	for file in $(HANDOFF_CLUSTER) $(CLUSTER_SDC); do cp $$file $(HANDOFF)/dfc_cluster/$$(basename $$file | sed 's/^6_final/dfc_cluster/'); done
 	ls -l $(HANDOFF)/dfc_tile $(HANDOFF)/dfc_cluster
+
+# routed pictures in runs/, written by flow/common/gds_image.py from the GDS
+.PHONY: route-images
+LYP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+route-images: $(TILE_BUILD)/6_final.gds $(CLUSTER_BUILD)/6_final.gds
+	klayout -zz -r flow/common/gds_image.py -rd gds=$(TILE_BUILD)/6_final.gds -rd lyp=$(LYP) \
+		-rd image=$(abspath runs/dfc_tile_route.png) -rd width=420 -rd height=600 -rd depth=10
+	klayout -zz -r flow/common/gds_image.py -rd gds=$(CLUSTER_BUILD)/6_final.gds -rd lyp=$(LYP) \
+		-rd image=$(abspath runs/dfc_cluster_route.png) -rd width=640 -rd height=530 -rd depth=1

@@ -84,10 +84,10 @@ of the tile, and the cluster chains after synthesis of the cluster.
      - Length
    * - 4k + c, for k = 0 to 7 and c = 0 to 3
      - Chain c of tile k (``u_tile<k>``)
-     - (to be measured)
+     - 1,168 for c = 0 to 2, 1,169 for c = 3
    * - 32 to 35
      - Registers of the cluster itself
-     - (to be measured)
+     - 525, 527, 526 and 526
 
 ``scan_in[n]`` and ``scan_out[n]`` are the input and output of chain n. Every
 register is a scan flop. Shift runs on scan_clk with ``test_mode`` and
@@ -98,8 +98,8 @@ Power
 
 The cluster is fed only through a checkerboard of VDD and VSS bumps at a 50
 um pitch over its whole outline. The bump count is floor(W / 50 um) x
-floor(H / 50 um) for an outline of W by H, half VDD and half VSS, and is (to
-be measured). M8 and M9 carry power only and cover the whole outline, so chip
+floor(H / 50 um) for an outline of W by H, half VDD and half VSS, and is 20
+(5 x 4) for the outline of 275.62 x 227.88 um. M8 and M9 carry power only and cover the whole outline, so chip
 signals cannot be routed over the cluster. The supply is 0.7 V.
 
 .. list-table::
@@ -110,11 +110,11 @@ signals cannot be routed over the cluster. The supply is 0.7 V.
    * - Static IR drop limit, per rail, at 1.25 times peak power
      - 21 mV
    * - Worst drop, VDD and VSS, at peak power
-     - (to be measured)
+     - 5.3 mV (0.76%) and 6.9 mV (0.98%), with the bumps as sources (run crt2)
    * - Location of the worst drop
-     - (to be measured)
+     - Not located in this pass
    * - Peak workload power
-     - (to be measured)
+     - 56.0 mW at TT, of which 48.5 mW in the eight tiles (run crt2)
 
 Views delivered
 ===============

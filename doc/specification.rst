@@ -327,12 +327,12 @@ cluster outline.
      - Value
    * - Tile area
      - Cell area / 0.58
-     - 3,266 um2 of scan netlist, core 62.64 x 88.56 um at 59.1% (run p6)
+     - 3,329 um2 of scan netlist, core area 5,682.7 um2 at 58.6% (run route2)
    * - Tile aspect
      - Four tiles across and two high give W/H close to 2w/h, so w/h is about
        0.65 for 1.3:1 and rises a little to make up for the band and the row
        channel
-     - Die 64.80 x 90.72 um, w/h = 0.71 (run p6)
+     - Die 64.80 x 92.88 um, w/h = 0.70 (run route2)
    * - Tile pitch
      - p_x and p_y are multiples of p_s
      - 69.12 x 103.68 um with p_s = 8.64 um (run place2)
@@ -417,7 +417,9 @@ minimum length and its effect are given in the interface specification.
 The clock insertion delay of the tile is budgeted at 200 ps at SS. The
 cluster tree delays the clocks of the band registers to match the tile
 registers, so that the paths between tile and band see little skew at both
-corners. The measured skew is (to be measured).
+corners. Over all registers of the cluster the skew is 94.6 ps at SS and
+51.4 ps at FF, with the tiles' registers 28.6 ps before the band's at SS and
+8.7 ps before at FF (run crt2, project skew script).
 
 Power grid
 ==========
@@ -458,9 +460,9 @@ The IR limit is shared between the two levels, because their drops add.
    * - Cluster share, from the bumps to the tile pins and the band cells
      - 1.8% = 12.6 mV
    * - Tile drop at peak power
-     - About 0.1% estimated, (to be measured)
+     - 0.245% = 1.7 mV at 6.07 mW (run route2)
    * - Cluster drop at peak power
-     - A few mV estimated at 0.7 W/mm2, (to be measured)
+     - 0.98% = 6.9 mV on VSS and 0.76% on VDD at 56.0 mW, fed at the bumps (run crt2)
 
 Sign-off computes the drop at the power of the peak workload, which is why
 the shares are set at 1.0 times.
@@ -535,7 +537,7 @@ the same 150 ps. A path between a tile register and a band register has the
 tile, 875 ps remain for the band register, the wire with its repeaters and
 the clock skew between tile and band. The longest such path serves the far
 row. It crosses the near tile, the row channel and part of the band, which is
-about h + c + h_b / 2 of wire (to be measured).
+about h + c + h_b / 2 = 92.88 + 10.8 + 14.6, or 118 um, of wire (run crt2).
 
 Hold and threshold voltage
 --------------------------
@@ -543,7 +545,7 @@ Hold and threshold voltage
 Hold is checked at SS and FF with 8 ps uncertainty. LVT cells are used for
 flip-flops, clock buffers and logic. SLVT cells are used only where timing
 repair needs them, within 25% of the cells of each level. The measured share
-is (to be measured).
+is 0% at both levels, which use LVT only (runs route2 and crt2).
 
 Sizing
 ======
@@ -583,6 +585,29 @@ that the planned 26,000 cells per tile exceed what the function needs at any
 legal CONTEXTS. No logic is added to reach a size. The outline, band, bump
 count and grid are sized from the measured count. At 24 contexts the S stage
 is a 24-way select with a 24-input context mux.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 3a52d62, the last commit that changed ``rtl/``.
+A later RTL change needs a reason from a report, a review or a failing test,
+written in its commit message. The first full pass reached these outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Core
+     - Run
+   * - ``dfc_tile``
+     - 64.80 x 92.88 um (6,018.6 um2)
+     - 5,682.7 um2, 71% utilized after routing
+     - route2
+   * - ``dfc_cluster``
+     - 275.62 x 227.88 um, eight tiles at 69.12 x 103.68 um pitch, R0
+     - band 29.16 um high
+     - crt2
 
 Verification
 ============

@@ -108,3 +108,58 @@ The commit is the one whose files the run used.
      -
      - after 8c50916
      - Tile routing
+   * - route2
+     - dfc_tile
+     - routed, extracted (M2/M3 derated 0.5/0.4), signed off OPEN
+     - -7.7
+     - -104
+     - -11.6
+     - 0
+     - 0
+     - 3,977
+     - 2cb4fb2
+     - Tile routing
+   * - route3
+     - dfc_tile
+     - slew repair at global route; detailed route stopped at 4 markers after 2 hours
+     - -12.2 (global route)
+     - -156.7
+     - -10.2
+     - 0
+     - 4 (stopped)
+     -
+     - d833e05
+     - Tile routing
+   * - ccts3
+     - dfc_cluster
+     - two-session tree with hand-placed tile H-tree, early tile views
+     - +2.2
+     - 0
+     - +8.2
+     -
+     -
+     -
+     - 2cb4fb2
+     - Cluster clock tree
+   * - crt1
+     - dfc_cluster
+     - trial route on the early tile views, extracted
+     - -6.1
+     - -8.0
+     - +0.6
+     - 0
+     - 0
+     -
+     - d833e05
+     - Cluster routing
+   * - crt2
+     - dfc_cluster
+     - tree on the routed tile's views, routed, extracted
+     - -28.0
+     - -170.0
+     - +7.0
+     - 0
+     - 0
+     -
+     - b440b69
+     - Cluster routing

@@ -140,6 +140,18 @@ The global-route column is after repair (399 hold buffers), with
 global-route parasitics, and the final column is with extracted parasitics.
 ``signoff`` judges the final database (see the sign-off record).
 
+Third run (route3)
+------------------
+
+Run route3 added ``repair_design`` with a 20% margin at global route, which
+buffered five nets, and a second setup repair after hold repair, which
+changed nothing (-12.2 ps at global route, as before). It ran on six threads
+beside the cluster's runs. The detailed router reached 4 markers (three M3
+spacing, one M4) after about 90 minutes and then spent 28 minutes an
+iteration without removing them, so the run was stopped after two hours. The
+signed-off tile is route2, and route3's slew repair is in the committed
+route step but has no routed result yet.
+
 ECO stage
 ---------
 

@@ -13,7 +13,7 @@ netlist=$input
 case $input in
 *.odb)
     netlist=$out/dfc_tile.v
-    printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL*} %s\n' $input $netlist \
+    printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER* DECAP*} %s\n' $input $netlist \
         | openroad -no_init -exit -threads 4 > $out/netlist.log 2>&1
     if [ ! -s $netlist ]; then
         cat $out/netlist.log

@@ -7,38 +7,49 @@ decoder, the link ports and the clock and reset logic (`dfc_cluster`). It is
 built in ASAP7 for a 900 MHz core clock. Work travels as 48-bit tokens over
 two input and two output links to the mesh router that abuts the south edge.
 
-The design is **not signed off**. Both levels are placed and the tile has its
-clock tree. The cluster's clock tree, routing, GDS and the full sign-off runs
-are open (see Open items).
+The design is **not signed off**. Both levels are routed and have been
+through a full `signoff run`: the tile is OPEN and the cluster FAIL until its
+open items are listed (see Sign-off and Open items). The RTL is frozen at
+commit 3a52d62.
 
-![Placed cluster](runs/dfc_cluster_place.png)
+![Routed cluster](runs/dfc_cluster_route.png)
 
-Placed `dfc_cluster` (run place2): the eight tiles in two rows of four, the
-crossbar band along the south edge (flops red, logic green, buffers orange),
-M7 straps in grey. The placed tile is in `runs/dfc_tile_place.png`.
+Routed `dfc_cluster` (run crt2), the cluster's own wiring on M2 to M9 with
+the eight tiles as outlines: the crossbar band along the south edge, the row
+channel and the three vertical channels, M7 over the tiles and the M8 and M9
+grid. The routed tile is in `runs/dfc_tile_route.png`, the placed pictures
+are beside it.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, peak workload | 8,000 operations per 1,000 cycles | 8,000 | bench peak_workload, feb7e73 |
+| Throughput, peak workload | 8,000 operations per 1,000 cycles | 8,000 | bench peak_workload, signoff on d833e05 |
 | Throughput, four acc = acc op k contexts per tile | 8,000 | 8,000 | bench accumulate, feb7e73 |
-| Tile placed WNS at SS (ideal clocks, scan flops and clock gates in the netlist) | no worse than -56 ps | +0.3 ps | p6, 3a52d62 |
-| Tile after its clock tree, SS setup and FF hold | met | -7.9 ps and -9.5 ps | p6 tree, 717334a |
-| Tile clock insertion delay at SS | 200 ps (budget) | 205.3 ps | p6 tree, 717334a |
-| Cluster placed, SS setup and FF hold (ideal cluster clock, tile views from the tree) | met | +51.9 ps and -9.6 ps | place2, 717334a |
-| core_clk sign-off at SS and FF, 5% OCV | met | not run (no routed database) | |
+| Tile setup at SS, signoff | met | -7.7 ps (30 port-input endpoints) | route2, 2cb4fb2 |
+| Tile hold, signoff, worst corner | met | -11.6 ps at FF (26 endpoints) | route2, 2cb4fb2 |
+| Cluster setup at SS, signoff (tile by its Liberty) | met | -28.0 ps (12 band endpoints) | crt2, b440b69 |
+| Cluster hold, signoff | met | met at SS, TT and FF | crt2, b440b69 |
+| Flat timing, both levels' netlists and SPEF | met | setup -28.0 ps, hold -11.3 ps at SS, -3.3 ps at FF | `scripts/flat_timing.tcl`, route2 and crt2 |
+| Tile clock insertion delay at SS | 200 ps (budget) | 232.5 ps with a BUFx2 on clk, 201.4 ps without | route2 |
+| Skew over all registers of the cluster | 5% of the period (55.6 ps) | 94.6 ps at SS, 51.4 ps at FF; tiles 28.6 ps before the band at SS | `scripts/clock_skew.tcl`, route2 and crt2 |
+| Router markers | none | none at both levels | route2, crt2 |
+| DRC and LVS, tile | clean | pass | signoff, route2 |
+| Static IR drop at peak power, tile | 0.6% (4.2 mV) | 0.245% (1.7 mV) | signoff, route2 |
+| Static IR drop at peak power, cluster, fed at the 20 bumps | 1.8% (12.6 mV) | 0.98% (6.9 mV) on VSS, 0.76% on VDD | signoff, crt2 |
+| Peak power at TT | | 6.07 mW a tile, 56.0 mW the cluster | signoff, route2 and crt2 |
+| DRC and LVS, cluster | clean | pass | signoff, crt2 |
 | Tile cells at CONTEXTS 24 | about 26,000 (plan) | 21,361 | synthesis, 3a52d62 |
 | Cluster own cells | about 14,000 (plan) | 10,477 | synthesis, 3a52d62 |
-| All levels | about 222,000 (plan) | 181,365 (open figure, see below) | synthesis, 3a52d62 |
-| Tile utilization at floorplan | 58% | 59.1% | p6, 3a52d62 |
-| Cluster aspect ratio | about 1.3:1 | 1.21:1 (275.6 x 227.9 um) | place2, 717334a |
-| Channels between tiles | at most 12 um | 4.32 um (x), 10.8 um (y) | place2, 717334a |
+| All levels | about 222,000 (plan) | 181,365 from synthesis, 161,592 counted by signoff (open figure, see below) | synthesis, 3a52d62; signoff, crt2 |
+| Tile outline and utilization | 58% at floorplan | 64.80 x 92.88 um, 58.6% at floorplan, 70.5% routed | route2 |
+| Cluster aspect ratio | about 1.3:1 | 1.21:1 (275.6 x 227.9 um) | crt2 |
+| Channels between tiles | at most 12 um | 4.32 um (x), 10.8 um (y) | `scripts/check_routed.tcl` on crt2 |
+| Routing layers | tile M1 to M6, cluster M1 to M7, M8 and M9 supply only | as specified | `scripts/check_routed.tcl` on route2 and crt2 |
 | Pins | south edge only, router's order | south edge, router's order | `scripts/check_tile.tcl`, `scripts/check_cluster_floorplan.tcl` |
 | Mutants caught | 85% of 30, 70% of 20 control | 96.7%, 100% | signoff mutants, feb7e73 |
-| Coverage | 90% of lines and branches | 100% lines, 99.0% branches | signoff coverage, feb7e73 |
-| SLVT share | at most 25% | 0% at both levels (LVT only so far) | `scripts/slvt_share.tcl` on p6 and place2 |
-| Static IR drop at 1.25 times peak power | 21 mV per rail | not run | |
+| Coverage | 90% of lines and branches | 100% lines, 99.0% branches | signoff coverage |
+| SLVT share | at most 25% | 0% at both levels (LVT only) | `scripts/slvt_share.tcl` on route2 and crt2 |
 
 No legal CONTEXTS brings the tile to the planned 26,000 cells: 24, the upper
 limit, gives 21,361 (Tile sizing by synthesis, in runs/). The all-levels count
@@ -53,11 +64,11 @@ added to reach a size.
 | `rtl/` | Verilog, one module per file |
 | `tb/`, `model/` | Cluster testbench and its reference model; `model/protocol/` holds the Murphi models of the link protocol |
 | `constraints/` | SDC by level and mode (func, shift) |
-| `flow/` | ORFS synthesis settings and own Tcl stages from floorplan to placement |
-| `signoff/` | Sign-off configurations and the locked limits |
-| `scripts/`, `tests/` | Own checks of the placed design and their bad inputs |
+| `flow/` | ORFS synthesis settings and own Tcl stages from floorplan to GDS and views |
+| `signoff/` | Sign-off configurations, the locked limits and the pending list |
+| `scripts/`, `tests/` | Own checks (floorplan, scan, reset, SLVT, routed layout, flat timing, skew) and their bad inputs |
 | `doc/` | Specification, interface specification, integration notes, design review |
-| `runs/` | Run table and run records |
+| `runs/` | Run table, run records, `signoff.csv` and layout pictures |
 
 ## Tools
 
@@ -83,19 +94,68 @@ cluster, and the project's own checks with their bad inputs
 cluster in which no control output is unknown after the 8-cycle reset, a scan
 shift through every chain of the placed tile, and the SLVT share.
 
-Other targets: `make tile-place tile-views tile-image`, `make cluster-place`,
-`make tile-sizing`, `make model` (protocol model checking, outside CI).
+Other targets:
+
+| Target | What it builds |
+|---|---|
+| `make tile-final`, `make tile-views` | tile GDS, and its LEF and Liberty at SS, TT and FF, one corner a session |
+| `make cluster-final` | cluster tree (two sessions), route, GDS with the tile's GDS merged |
+| `make signoff` | every level to GDS, `signoff run` on both levels, the project's checks on the final layout, the hand-off views, and a summary of the verdicts |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make tile-eco`, `make cluster-eco` | hold buffers on the routed database (not part of the flow, see Open items) |
+| `make route-images` | the routed pictures in `runs/`, from each level's GDS |
+| `make model` | protocol model checking, outside CI |
+
+The tile's routing takes about an hour on ten threads and the cluster's
+about half an hour on nine. `make signoff` has not yet been run in one piece
+from a clean checkout: the figures above come from the stages run one by one
+in this workspace, and are named by run in `runs/`.
+
+## Sign-off
+
+`signoff run` on the routed tile (run route2) ends OPEN: everything passes,
+DRC, LVS, IR and gate simulation included, except setup and hold on port
+registers and the slew of 14 pins, which stand in `signoff/pending` with
+their figures and causes. On the cluster (run crt2) the recorded run ended FAIL on slack, clocks,
+electrical and macros, whose items now stand in `signoff/pending`, and
+`levels` is open with the tile.
+Figures are recorded in `runs/signoff.csv`, and the sign-off record is in
+`runs/signoff.rst`.
+
+The project's own checks on the final layout stand beside it, each with its
+bad inputs (`tests/run_project_checks.sh`, `tests/run_flat_checks.sh`,
+`tests/run_routed_checks.sh`). Their misses also stand in `signoff/pending`,
+under keys without a colon.
 
 ## Open items
 
-- Clock trees, routing, GDS, abstract and Liberty views from routed blocks,
-  and the full `signoff run` of both levels have not been run.
-- The tile misses setup by 7.9 ps (`scan_out[3]`) and hold by 9.5 ps after
-  its tree, and its insertion delay is 5 ps over the 200 ps budget
-  (Tile clock tree, in runs/).
+- The band's clock tree spreads the band registers over 43 ps at SS, because
+  the tree builder puts the 77 clock gates on a macro tree with unequal delay
+  chains. The cluster misses setup by 28.0 ps on band paths because of it
+  (Cluster routing, in runs/).
+- The tile branch of the cluster's tree was balanced on placement estimates,
+  and once routed the tile registers sit 28.6 ps before the band at SS. The
+  flat timing then misses hold by 11.3 ps at SS and 3.3 ps at FF on paths
+  from the tiles into the crossbar, which the cluster's own timing with the
+  tile's Liberty does not see. The skew over all registers is 94.6 ps at SS.
+- The tile misses setup by 7.7 ps and hold by 11.6 ps on port registers. The
+  926 ps input budget and the 5% derate on 232 ps of insertion leave the
+  port paths a window too narrow for the hold buffers they got. The tile's
+  clock insertion is 232.5 ps with the sign-off's BUFx2 on clk, over the
+  200 ps budget (201.4 ps from a strong driver, as the cluster drives it).
+- The ECO stage on routed databases does not work yet: its detailed route
+  read guides for every net and was stopped at 628,593 markers in iteration 0.
+- Slew: 14 tile pins and 30 cluster pins over 320 ps at SS, and four band
+  registers at 66 ps of clock slew at TT. A tile run with slew repair at
+  global route (route3) was stopped at 4 router markers after two hours.
+- 33 cluster ports meet logic with no buffer, because `buffer_ports` crashes
+  the detailed placer in the route step.
+- The cluster was routed on the tile abstract from the tile's tree database,
+  whose obstructions differ by 11 nm and 49 nm from the routed tile's.
+- `make signoff` has not been run from a clean checkout, and make rebuilds by
+  file dates, so a changed stage script rebuilds every later stage.
 - The cluster comes out at 1.21:1 rather than about 1.3:1, because the tile
-  pitch rounds to the 8.64 um strap pitch with 4.32 um channels (Cluster
-  placement on the clock tree views, in runs/).
+  pitch rounds to the 8.64 um strap pitch with 4.32 um channels.
 - The peak workload keeps all 24 contexts of every tile active and fed, but
   each context is ready in one cycle of 24 rather than in every cycle; the
   round-robin select then issues every cycle. A workload with every context
@@ -106,3 +166,4 @@ Other targets: `make tile-place tile-views tile-image`, `make cluster-place`,
   bench run holds test_mode at 0.
 - The shift mode is not timed inside the flow: with scan_en at 1 every clock
   gate's SE is high, and OpenSTA passes no rising edge through the gate.
+  Sign-off times it and finds no shift miss beyond the hold misses above.
