@@ -59,6 +59,10 @@ registers (Cluster routing). On crt2 the run found::
    FAIL  clocks       8 of 10 items passed
            fail slew/func/TT: 65.975 ps (at most 60), u_xbar.u_input3.buffer_data1[39]$_DFF_P_/CLK; 4 of 2104 pins over
 
+With these items in ``signoff/pending`` a second run ends::
+
+   SIGNOFF OPEN dfc_cluster (not signed off): 25 passed; open: macros, slack, clocks, electrical, levels
+
 Hold passes at every corner and in both modes at this level, where the tiles
 are timed by their Liberty. DRC (15 minutes), LVS, routing, gate simulation,
 equivalence, crossings and mutants pass, and ``levels`` is open because the
@@ -95,6 +99,36 @@ routed layout, tile         no signal above M6, all placed          pass
 routed layout, cluster      no signal above M7, tiles R0 on grid    pass
 SLVT share                  0% at both levels                       pass
 ==========================  ======================================  =========
+
+The cluster scan shift (all 36 chains, with the routed tile's netlist) and
+the tile scan shift (routed tile) pass, as does the four-state reset
+simulation. Each check was seen to fail on its bad inputs on the final
+layout::
+
+   tests/run_routed_checks.sh
+   ok    scan_shift_cluster (pass)
+   ok    scan_cluster_tiles_swapped (fail)
+   ok    routed_tile (pass)
+   ok    routed_tile_m7_wire (fail)
+   ok    routed_tile_unplaced (fail)
+   ok    routed_tile_unrouted (fail)
+   ok    routed_cluster (pass)
+   ok    routed_cluster_m8_wire (fail)
+   ok    routed_cluster_tile_rotated (fail)
+   0 missed
+
+   tests/run_flat_checks.sh
+   MISS  flat_timing (wanted pass, see build/checks/logs/flat_timing.log)
+   MISS  clock_skew (wanted pass, see build/checks/logs/clock_skew.log)
+   ok    flat_period (fail)
+   ok    flat_nomatch (fail)
+   ok    flat_spef_drop (fail)
+   ok    flat_missing (fail)
+   ok    tile5_clock_late (fail)
+   ok    tile_clock_late (fail)
+   2 missed
+
+The two misses are the design's, listed above, not the checks'.
 
 The flat hold misses are on paths from the tiles' output registers into the
 crossbar's port registers. The cluster's own timing does not see them,

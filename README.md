@@ -8,8 +8,9 @@ built in ASAP7 for a 900 MHz core clock. Work travels as 48-bit tokens over
 two input and two output links to the mesh router that abuts the south edge.
 
 The design is **not signed off**. Both levels are routed and have been
-through a full `signoff run`: the tile is OPEN and the cluster FAIL until its
-open items are listed (see Sign-off and Open items). The RTL is frozen at
+through a full `signoff run`, and both end SIGNOFF OPEN: every failing item
+stands in `signoff/pending` with its figure and cause (see Sign-off and Open
+items). The RTL is frozen at
 commit 3a52d62.
 
 ![Routed cluster](runs/dfc_cluster_route.png)
@@ -116,9 +117,9 @@ in this workspace, and are named by run in `runs/`.
 `signoff run` on the routed tile (run route2) ends OPEN: everything passes,
 DRC, LVS, IR and gate simulation included, except setup and hold on port
 registers and the slew of 14 pins, which stand in `signoff/pending` with
-their figures and causes. On the cluster (run crt2) the recorded run ended FAIL on slack, clocks,
-electrical and macros, whose items now stand in `signoff/pending`, and
-`levels` is open with the tile.
+their figures and causes. On the cluster (run crt2) it ends OPEN as well: DRC, LVS, IR, power and
+hold pass, and setup inside the band, slew, clock slew, unbuffered ports and
+the tile abstract stand in `signoff/pending`; `levels` is open with the tile.
 Figures are recorded in `runs/signoff.csv`, and the sign-off record is in
 `runs/signoff.rst`.
 
