@@ -49,11 +49,16 @@ early-cluster: $(CLUSTER_BUILD)/1_synth.v $(TILE_BUILD)/cts/dfc_tile_typical.lib
 
 SIGNOFF_LOGS := build/signoff-logs
 
+# The tile runs to its routed views while the cluster runs through its band
+# tree on the tile's early views; then the tile's sign-off runs beside the
+# cluster's routing, and the cluster's sign-off beside the project's checks.
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
-	-$(MAKE) signoff-tile 2>&1 | tee $(SIGNOFF_LOGS)/tile.log
-	-$(MAKE) signoff-cluster 2>&1 | tee $(SIGNOFF_LOGS)/cluster.log
-	-$(MAKE) -k signoff-checks 2>&1 | tee $(SIGNOFF_LOGS)/checks.log
+	-$(MAKE) -j2 -Otarget $(TILE_BUILD)/6_final.gds $(TILE_FILES) $(TILE_BUILD)/dfc_tile_typical.lib \
+		$(CLUSTER_BUILD)/4_1_band.odb 2>&1 | tee $(SIGNOFF_LOGS)/build.log
+	-$(MAKE) -j2 -Otarget signoff-tile $(CLUSTER_BUILD)/6_final.gds 2>&1 | tee $(SIGNOFF_LOGS)/tile.log
+	-$(MAKE) signoff-cluster > $(SIGNOFF_LOGS)/cluster.log 2>&1 & \
+		$(MAKE) -k signoff-checks > $(SIGNOFF_LOGS)/checks.log 2>&1; wait
 	$(MAKE) handoff
 	sh scripts/signoff_summary.sh $(SIGNOFF_LOGS)
 
