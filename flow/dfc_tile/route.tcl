@@ -53,19 +53,17 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# electrical and timing repair
-# On route2, 14 pins behind placement buffers broke the 320 ps slew limit at
-# SS once routed, so slew and capacitance are repaired here with a margin.
-# Setup is repaired again after hold, because hold buffers on the port
-# registers' inputs took setup negative there.
-repair_design -slew_margin 20 -cap_margin 20
+# timing repair
+# Run route3 added repair_design with a 20% margin here, for the 14 pins that
+# broke the 320 ps slew limit at SS once route2 was routed, and a second setup
+# repair after hold. It buffered five nets, and its detailed route stalled at
+# 4 markers for two hours, so the step is back to route2's, which routed clean.
 repair_timing -setup -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_pin_swap
 
 # legalize and reroute
 global_route -start_incremental
