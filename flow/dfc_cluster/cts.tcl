@@ -95,6 +95,203 @@ set feed_pin [branch_buffer $tile_root_pin $root_x [expr {$root_y / 2}] tile_clk
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
+# band clock gate balancing
+# The tree builder hangs the clock gates on one macro tree and gives them
+# delay chains of unequal length. In run crt2 the mean arrival of each gate's
+# registers ranged from 464 to 506 ps at SS on placement estimates, and from
+# 460 to 502 ps once routed; each gate's routed mean was 1 to 9 ps below its
+# estimate. Here a gate whose registers are early gets up to two buffers in
+# front of its clock pin, sized together to bring its registers' mean nearest
+# the target, in four rounds. In run ccts4 the gates' means spread 41 ps
+# before and 19 ps after; a buffer adds 13 to 24 ps, so a gate that is less
+# than about 7 ps early keeps none.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set register_clock_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set register_clock_pins [get_full_name $pin] 1
+}
+proc gate_registers {net} {
+    global register_clock_pins
+    set found {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        set name [get_full_name $pin]
+        if {[dict exists $register_clock_pins $name]} {
+            lappend found $name
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+            set output [get_pins -of_objects $cell -filter "direction==output"]
+            lappend found {*}[gate_registers [get_nets -of_objects $output]]
+        }
+    }
+    return $found
+}
+proc group_mean {pins} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    foreach pin $pins {
+        set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+        set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex rise] core_clk slow]}]
+    }
+    return [expr {$sum / [llength $pins] * 1e12}]
+}
+set gate_groups [dict create]
+foreach gate [get_cells -filter "ref_name=~ICG*"] {
+    set pins [gate_registers [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]]]
+    if {[llength $pins]} {
+        dict set gate_groups [get_full_name $gate] $pins
+    }
+}
+set gate_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+set gate_delays [dict create]
+proc gate_means {} {
+    global gate_groups
+    set means [dict create]
+    dict for {gate pins} $gate_groups {
+        dict set means $gate [group_mean $pins]
+    }
+    return $means
+}
+# a buffer between the gate's clock pin and its net, so that the gate's
+# delay buffers run from its tree's net down to the gate
+proc add_gate_delay {gate} {
+    global dbu gate_sizes
+    set clock_pin [get_pins $gate/CLK]
+    set location [[[ord::get_db_block] findInst $gate] getLocation]
+    set buffer [insert_buffer -buffer_cell [lindex $gate_sizes 0] -net [get_nets -of_objects $clock_pin] \
+        -load_pins $clock_pin -location [list [expr {[lindex $location 0] / double($dbu)}] \
+        [expr {[lindex $location 1] / double($dbu)}]] -buffer_name band_gate_delay -net_name band_gate_delay_net]
+    estimate_parasitics -placement
+    return [get_full_name $buffer]
+}
+proc remove_gate_delay {gate buffer} {
+    set clock_pin [get_pins $gate/CLK]
+    set input_net [get_nets -of_objects [get_pins $buffer/A]]
+    set output_net [get_nets -of_objects [get_pins $buffer/Y]]
+    disconnect_pin $output_net $clock_pin
+    disconnect_pin $input_net [get_pins $buffer/A]
+    disconnect_pin $output_net [get_pins $buffer/Y]
+    connect_pin $input_net $clock_pin
+    delete_instance [get_cells $buffer]
+    delete_net $output_net
+    estimate_parasitics -placement
+}
+# every combination of sizes on the gate's delay buffers; keeps the one that
+# brings its registers' mean nearest the target, and returns {error sizes}
+proc size_gate_delays {gate buffers target} {
+    global gate_sizes gate_groups
+    set pins [dict get $gate_groups $gate]
+    set combinations {{}}
+    foreach buffer $buffers {
+        set longer {}
+        foreach combination $combinations {
+            foreach size $gate_sizes {
+                lappend longer [concat $combination [list $size]]
+            }
+        }
+        set combinations $longer
+    }
+    set best ""
+    foreach combination $combinations {
+        foreach buffer $buffers size $combination {
+            replace_cell $buffer $size
+        }
+        set error [expr {abs([group_mean $pins] - $target)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $combination]
+        }
+    }
+    foreach buffer $buffers size [lindex $best 1] {
+        replace_cell $buffer $size
+    }
+    # replace_cell leaves the estimates stale, which stops the next insert_buffer (EST-0104)
+    estimate_parasitics -placement
+    return $best
+}
+set means [gate_means]
+set values [lsort -real [dict values $means]]
+puts [format "clock gates: %d, registers' means at SS from %.1f to %.1f ps" [dict size $gate_groups] [lindex $values 0] [lindex $values end]]
+for {set round 1} {$round <= 4} {incr round} {
+    # Buffers in front of one gate change the load on its tree's net, and so
+    # the others' arrivals: the target is taken again each round. The first
+    # round aims at the latest gate; later rounds at the latest gate without
+    # delay buffers, since only gates with buffers can come earlier.
+    set free {}
+    dict for {gate mean} $means {
+        if {![dict exists $gate_delays $gate] || ![llength [dict get $gate_delays $gate]]} {
+            lappend free $mean
+        }
+    }
+    if {![llength $free]} {
+        set free [dict values $means]
+    }
+    set gate_target [lindex [lsort -real $free] end]
+    set changed 0
+    dict for {gate pins} $gate_groups {
+        set mean [group_mean $pins]
+        set error [expr {abs($mean - $gate_target)}]
+        if {$error <= 3} continue
+        set buffers [expr {[dict exists $gate_delays $gate] ? [dict get $gate_delays $gate] : {}}]
+        set sizes {}
+        if {[llength $buffers]} {
+            lassign [size_gate_delays $gate $buffers $gate_target] error sizes
+        }
+        if {$mean < $gate_target && [llength $buffers] < 2 && $error > 3} {
+            set buffer [add_gate_delay $gate]
+            lassign [size_gate_delays $gate [concat $buffers [list $buffer]] $gate_target] longer_error longer_sizes
+            if {$longer_error < $error} {
+                lappend buffers $buffer
+                set error $longer_error
+                set sizes $longer_sizes
+            } else {
+                remove_gate_delay $gate $buffer
+                foreach kept $buffers size $sizes {
+                    replace_cell $kept $size
+                }
+                estimate_parasitics -placement
+            }
+        }
+        if {$mean > $gate_target && [llength $buffers] && $error > 3} {
+            set last [lindex $buffers end]
+            remove_gate_delay $gate $last
+            set shorter [lrange $buffers 0 end-1]
+            if {[llength $shorter]} {
+                lassign [size_gate_delays $gate $shorter $gate_target] shorter_error shorter_sizes
+            } else {
+                set shorter_error [expr {abs([group_mean $pins] - $gate_target)}]
+                set shorter_sizes {}
+            }
+            if {$shorter_error < $error} {
+                set buffers $shorter
+                set error $shorter_error
+                set sizes $shorter_sizes
+            } else {
+                set buffer [add_gate_delay $gate]
+                set buffers [concat $shorter [list $buffer]]
+                foreach kept $buffers size $sizes {
+                    replace_cell $kept $size
+                }
+                estimate_parasitics -placement
+            }
+        }
+        dict set gate_delays $gate $buffers
+        incr changed
+        puts [format "round %d, clock gate %s: %s, registers %.1f ps from %.1f" $round $gate \
+            [expr {[llength $sizes] ? $sizes : "no buffer"}] $error $gate_target]
+    }
+    set means [gate_means]
+    set values [lsort -real [dict values $means]]
+    set count 0
+    dict for {gate buffers} $gate_delays {
+        incr count [llength $buffers]
+    }
+    puts [format "clock gate balancing, round %d: %d gates tuned, %d buffers; registers' means at SS from %.1f to %.1f ps" \
+        $round $changed $count [lindex $values 0] [lindex $values end]]
+    if {!$changed} break
+}
+
 set tile_views [file dirname $::env(TILE_LIB_SLOW)]
 foreach corner {slow fast} {
     set file [open $tile_views/dfc_tile_$corner.insertion]
@@ -102,15 +299,27 @@ foreach corner {slow fast} {
     close $file
 }
 
+# The band is estimated with M5's resistance and capacitance, as its tree was
+# built. The tile branch's long nets, as extracted in run crt2, have 23.2 ohm
+# and 0.119 fF a micron (all eight, 762 um), against M5's 19.3 ohm and
+# 0.172 fF. With M5 the branch's pins were estimated 29 ps late at SS and the
+# routed tiles came 28.6 ps before the band; with the extracted figures the
+# estimate came within 2 ps of the routed pins.
 proc tile_register_offset {corner} {
     global tile_pins tile_insertion
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     set band [mean_clock_arrival core_clk $corner]
+    set_wire_rc -clock -resistance 0.0232 -capacitance 0.119
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
     set sum 0.0
     foreach pin $tile_pins {
         set vertex [lindex [[sta::find_pin [get_full_name $pin]] vertices] 0]
         set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]}]
     }
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
     return [expr {$sum / [llength $tile_pins] * 1e12 + $tile_insertion($corner) - $band}]
 }
 
