@@ -69,9 +69,17 @@ signoff-cluster: $(CLUSTER_BUILD)/6_final.gds $(CLUSTER_BUILD)/1_synth.v $(TILE_
 	signoff run signoff/dfc_cluster.toml
 
 # the project's checks on the final databases
+# The scan shift and SLVT share on the final databases are prerequisites of
+# their own, so that make -k runs them when another check fails (in run so1
+# they were recipe lines and did not run).
+.PHONY: check-scan-shift-final check-slvt-final
 signoff-checks: check-flat-timing check-clock-skew check-scan-cluster check-routed-tile check-routed-cluster \
-		check-fourstate check-flat-cases check-routed-cases
+		check-fourstate check-flat-cases check-routed-cases check-scan-shift-final check-slvt-final
+
+check-scan-shift-final: $(TILE_BUILD)/6_final.odb
 	$(MAKE) check-scan-shift SCAN_ODB=$(TILE_BUILD)/6_final.odb
+
+check-slvt-final: $(TILE_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.odb
 	$(MAKE) check-slvt SLVT_TILE_ODB=$(TILE_BUILD)/6_final.odb SLVT_CLUSTER_ODB=$(CLUSTER_BUILD)/6_final.odb
 
 HANDOFF := build/handoff

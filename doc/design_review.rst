@@ -120,7 +120,7 @@ A covering run marked (pending) does not exist yet.
      - A credit formed from the arbiters needs about 730 ps between the link
        port register and the pin, against 631 ps.
      - The credit leaves a register, as in R1.
-     - Placed timing of the cluster (band to link outputs met with 481.7 ps in run real1); sign-off of the routed cluster (run crt2), where no ``link_in*_credit`` path misses; the 12 setup misses are inside the band
+     - Placed timing of the cluster (band to link outputs met with 481.7 ps in run real1); sign-off of the routed cluster (runs crt2 and crt4), where no ``link_in*_credit`` path misses; crt4's 5 setup misses are clock-gate enables inside the band
    * - R13
      - low
      - The tile modes set ``test_mode``, which the tile does not have, so
@@ -134,7 +134,7 @@ A covering run marked (pending) does not exist yet.
        endpoints unconstrained.
      - Every port has delays on the clock of each mode.
      - ``signoff run --early`` on both levels in CI, and the full sign-off
-       runs on routes route2 and crt2 (``constrained`` passes)
+       runs on routes route2, so1 and crt4 (``constrained`` passes)
    * - R15
      - low
      - The locked cell limit is twice each estimate and sign-off allows 1.5

@@ -110,11 +110,11 @@ signals cannot be routed over the cluster. The supply is 0.7 V.
    * - Static IR drop limit, per rail, at 1.25 times peak power
      - 21 mV
    * - Worst drop, VDD and VSS, at peak power
-     - 5.3 mV (0.76%) and 6.9 mV (0.98%), with the bumps as sources (run crt2)
+     - 5.3 mV (0.76%) and 6.5 mV (0.93%), with the bumps as sources (run crt4)
    * - Location of the worst drop
      - Not located in this pass
    * - Peak workload power
-     - 56.0 mW at TT, of which 48.5 mW in the eight tiles (run crt2)
+     - 56.1 mW at TT, of which 48.5 mW in the eight tiles (run crt4)
 
 Views delivered
 ===============

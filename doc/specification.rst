@@ -417,9 +417,10 @@ minimum length and its effect are given in the interface specification.
 The clock insertion delay of the tile is budgeted at 200 ps at SS. The
 cluster tree delays the clocks of the band registers to match the tile
 registers, so that the paths between tile and band see little skew at both
-corners. Over all registers of the cluster the skew is 94.6 ps at SS and
-51.4 ps at FF, with the tiles' registers 28.6 ps before the band's at SS and
-8.7 ps before at FF (run crt2, project skew script).
+corners. Over all registers of the cluster the skew is 70.5 ps at SS and
+53.0 ps at FF, with the tiles' registers 12.5 ps after the band's at SS and
+17.9 ps after at FF (run crt4, project skew script). The band's clock gates
+are balanced by delay buffers at their clock pins.
 
 Power grid
 ==========
@@ -460,9 +461,9 @@ The IR limit is shared between the two levels, because their drops add.
    * - Cluster share, from the bumps to the tile pins and the band cells
      - 1.8% = 12.6 mV
    * - Tile drop at peak power
-     - 0.245% = 1.7 mV at 6.07 mW (run route2)
+     - 0.245% = 1.7 mV at 6.07 mW (runs route2 and so1)
    * - Cluster drop at peak power
-     - 0.98% = 6.9 mV on VSS and 0.76% on VDD at 56.0 mW, fed at the bumps (run crt2)
+     - 0.93% = 6.5 mV on VSS and 0.76% on VDD at 56.1 mW, fed at the bumps (run crt4)
 
 Sign-off computes the drop at the power of the peak workload, which is why
 the shares are set at 1.0 times.
@@ -545,7 +546,7 @@ Hold and threshold voltage
 Hold is checked at SS and FF with 8 ps uncertainty. LVT cells are used for
 flip-flops, clock buffers and logic. SLVT cells are used only where timing
 repair needs them, within 25% of the cells of each level. The measured share
-is 0% at both levels, which use LVT only (runs route2 and crt2).
+is 0% at both levels, which use LVT only (runs so1 and crt4).
 
 Sizing
 ======
@@ -603,11 +604,11 @@ written in its commit message. The first full pass reached these outlines.
    * - ``dfc_tile``
      - 64.80 x 92.88 um (6,018.6 um2)
      - 5,682.7 um2, 71% utilized after routing
-     - route2
+     - route2, so1
    * - ``dfc_cluster``
      - 275.62 x 227.88 um, eight tiles at 69.12 x 103.68 um pitch, R0
      - band 29.16 um high
-     - crt2
+     - crt2, crt4
 
 Verification
 ============

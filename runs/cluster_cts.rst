@@ -85,3 +85,71 @@ Not checked
 - The link input registers are clocked 48 ps after the band's mean at FF
   and took seven hold buffers on each bit. The spread of the band's own
   registers is measured by the project's skew script on the final layout.
+
+Clock gate balancing and the tile branch on extracted wire figures (run ccts4)
+------------------------------------------------------------------------------
+
+The routed cluster of run crt2 showed two faults of the tree above, measured
+with the cluster's SPEF at SS:
+
+- The band registers spread from 459.4 to 502.5 ps. Grouped by the clock gate
+  in front of them, the groups' means ran from 460 to 502 ps, because the
+  gates' clock pins themselves were reached after 16 to 21 buffers, at 384 to
+  440 ps. The placement estimate of each group's mean was 1 to 9 ps above the
+  routed one, in the same order, so the spread can be mended before routing.
+- The tile branch was 29 ps faster once routed than its placement estimate
+  (leaf outputs at 290 ps estimated, 263 ps routed for u_tile0), so the tiles'
+  registers came 28.6 ps before the band. The branch's eight long nets, as
+  extracted, have 23.2 ohm and 0.119 fF a micron over their 762 um, against
+  M5's 19.3 ohm and 0.172 fF that the estimate used. Estimated with the
+  extracted figures, the branch's pins came within 2 ps of the routed ones,
+  while the band, whose nets are short and crowded, was best estimated with
+  M5's.
+
+``cts.tcl`` now does both:
+
+- **Gate balancing.** For each of the 77 clock gates, the registers behind it
+  (through its buffers) form a group. A gate whose group's mean at SS is
+  early gets a buffer in front of its clock pin, and its buffers, at most two,
+  are sized together (BUFx2 to BUFx10) to bring the mean nearest the target.
+  A buffer adds 13 to 24 ps. The first round aims at the latest gate; the
+  three later rounds at the latest gate without buffers, since buffers on one
+  gate also load its tree's net and move its neighbours.
+- **Tile branch.** The band's mean is estimated with M5's figures and the
+  tile pins with the extracted ones, and delay buffers are added on the early
+  side until the two are within 6 ps at SS.
+
+On the band tree of run so1 (the same database as crt2's), run ccts4 gave::
+
+   clock gates: 77, registers' means at SS from 270.3 to 311.6 ps
+   clock gate balancing, round 1: 74 gates tuned, 66 buffers; registers' means at SS from 295.5 to 324.7 ps
+   clock gate balancing, round 2: 48 gates tuned, 89 buffers; registers' means at SS from 303.5 to 322.7 ps
+   clock gate balancing, round 3: 43 gates tuned, 89 buffers; registers' means at SS from 303.5 to 324.7 ps
+   clock gate balancing, round 4: 42 gates tuned, 89 buffers; registers' means at SS from 303.5 to 322.7 ps
+   tile registers against band, slow, 9 delay buffers on the band side: -0.0 ps
+   tile registers against band, fast: 16.3 ps
+
+(the means are before the band's delay buffers). The rounds stop near 19 ps
+because the gates that are 4 to 7 ps early take no buffer, one that is 14 ps
+early could not take a second, and each round's changes move the others by a
+few picoseconds. The step took about 30 minutes, most of it in the sizing
+trials.
+
+=============================  ==============  ==============
+Figure                         crt2, so1       ccts4
+=============================  ==============  ==============
+band mean arrival, SS (ps)     480.8           445.1
+band mean arrival, FF (ps)     279.1           256.1
+band delay buffers             13              9
+gate delay buffers             0               89
+setup WNS before repair (ps)   -32.6           -33.6
+hold WNS before repair (ps)    -110.5          -78.4
+hold buffers                   1,370           1,581
+setup WNS after repair (ps)    +2.2            +2.4
+hold WNS after repair (ps)     +8.2            +8.5
+=============================  ==============  ==============
+
+All figures are placement estimates, after repair unless marked. The tiles
+come 16.3 ps after the band at FF on the estimates, because the branch is
+balanced at SS only and its wires scale less between corners than the
+band's cells. The routed results are in Cluster routing.

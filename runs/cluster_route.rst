@@ -82,10 +82,73 @@ tile clk pins, SS (ps)          241.7-259.4                  236.0-249.9
 router markers                  0                            0
 ==============================  ============  =============  ==========
 
+Runs crt3 and crt4
+------------------
+
+Run crt3 is the cluster of run so1: ``make signoff`` on a clean checkout of
+46f0a16, with crt2's steps. It came out different: -58.8 ps before repair
+at global route where crt2 had -60.0, 6,877 markers after the first pass of
+the detailed router (on eight threads, where crt2's ran on nine), none after
+39 minutes, and setup -11.4 ps at SS instead of -28.0. The worst paths are now clock-gate enables, from band registers into
+the gates of ``u_link_in0`` and ``u_input3``.
+
+Run crt4 routes the tree of run ccts4 (clock gates balanced, tile branch on
+the extracted wire figures), through ``make signoff`` on a checkout of
+bfe92bf whose tile and whose cluster up to the band's tree are those of so1
+(their inputs are unchanged, and so1's tile is byte for byte route2's). Its
+detailed route went from 7,430 markers to none in 34 minutes on eight
+threads.
+
+From ``finish.tcl`` (SPEF at SS and FF) and ``signoff run``::
+
+   crt3: band insertion delay slow 471.7, fast 275.5
+         tile clk pin slow u_tile0 243.8 ... u_tile4 237.6
+         worst slack max -11.36, worst slack min 7.96
+   crt4: band insertion delay slow 440.9, fast 255.4
+         tile clk pin slow u_tile0 254.3 ... u_tile4 240.3
+         worst slack max -13.28, worst slack min -0.52
+
+==============================  ============  ============  ============
+Figure                          crt2          crt3 (so1)    crt4
+==============================  ============  ============  ============
+setup WNS, SS (ps), signoff     -28.0         -11.4         -13.3
+hold WNS (ps), signoff          +5.8          +7.3          -1.7 (shift, FF)
+band registers, SS (ps)         459.4-502.5   456.5-500.7   422.5-452.9
+tiles' mean minus band's, SS    -28.6         -25.7         +12.5
+tiles' mean minus band's, FF    -8.7          -6.6          +17.9
+skew, all registers, SS (ps)    94.6          91.2          70.5
+flat setup / hold, SS (ps)      -28.0/-11.3   -11.4/-10.2   -14.6/+20.9
+flat hold, TT / FF (ps)         -4.3/-3.3     -4.0/-3.1     +12.7/+6.1
+pins over the slew limit        30            25            21
+clock slew at TT (ps)           66.0          62.5          63.2
+unbuffered ports                33            33            25
+router markers                  0             0             0
+==============================  ============  ============  ============
+
+The register and skew rows are from ``scripts/clock_skew.tcl`` and the flat
+rows from ``scripts/flat_timing.tcl``, both on the two levels' final
+netlists and SPEF.
+
+The gate balancing took the band's spread from 44 to 30 ps and the cluster
+skew from 91 to 70.5 ps, and the flat hold misses between the tiles and the
+crossbar are gone at every corner. The worst setup paths, in crt3 and crt4
+alike, are clock-gate enables: a gate's clock pin is reached about 75 ps
+before its registers, and the enable logic from a band register takes
+933 ps. The tile branch now comes 12.5 ps late at SS and 17.9 ps at FF: the
+extracted wire figures were right for crt2's branch, but crt4's bottom row
+routed 10 ps slower than crt2's, and the branch is balanced at SS only.
+That lateness is behind crt4's one hold miss, -0.4 ps at FF (-1.7 ps in
+shift) from ``scan_in[1]``, which drives ``u_tile0/scan_in[1]`` with no
+buffer.
+
 Not checked
 -----------
 
 - The ECO stage (``make cluster-eco``) has not been run, for the reason given
   in the tile routing record.
-- The tile branch was balanced on placement estimates only. A second pass
-  on the routed clock is needed to take out the 28.6 ps at SS.
+- The tile branch is balanced on placement estimates, at SS only. A pass on
+  the routed clock, or a balance between the SS and FF offsets, is needed to
+  take out crt4's 12.5 ps at SS and 17.9 ps at FF.
+- The clock-gate enable paths (-13.3 ps) have not been worked on: the gates
+  could be placed nearer their enable logic, or their clock pins reached
+  later than the tree's other sinks.

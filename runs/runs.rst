@@ -163,3 +163,47 @@ The commit is the one whose files the run used.
      -
      - b440b69
      - Cluster routing
+   * - so1
+     - dfc_tile
+     - ``make signoff`` from a clean checkout: route2's steps, routed netlist and abstract identical to route2's, signed off OPEN
+     - -7.7
+     - -104
+     - -11.6
+     - 0
+     - 0
+     - 3,977
+     - 46f0a16
+     - Tile routing, Sign-off
+   * - crt3
+     - dfc_cluster
+     - ``make signoff`` from a clean checkout (run so1): crt2's steps, routed on eight threads, signed off OPEN
+     - -11.4
+     - -22.7
+     - +7.3
+     - 0
+     - 0
+     - 1,936
+     - 46f0a16
+     - Cluster routing, Sign-off
+   * - ccts4
+     - dfc_cluster
+     - clock gates balanced by sized delay buffers, tile branch on extracted wire figures
+     - +2.4
+     - 0
+     - +8.5
+     -
+     -
+     -
+     - bfe92bf
+     - Cluster clock tree
+   * - crt4
+     - dfc_cluster
+     - tree of ccts4 routed and extracted (``make signoff``, tile and band tree from so1), signed off; hold -0.4 ps at FF on one port into a tile
+     - -13.3
+     - -23.0
+     - -1.7
+     - 0
+     - 0
+     - 1,944
+     - bfe92bf
+     - Cluster routing, Sign-off

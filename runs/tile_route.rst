@@ -149,8 +149,21 @@ changed nothing (-12.2 ps at global route, as before). It ran on six threads
 beside the cluster's runs. The detailed router reached 4 markers (three M3
 spacing, one M4) after about 90 minutes and then spent 28 minutes an
 iteration without removing them, so the run was stopped after two hours. The
-signed-off tile is route2, and route3's slew repair is in the committed
-route step but has no routed result yet.
+signed-off tile is route2, and the route step is back to route2's repair
+(commit 46f0a16), so the 14 slew pins stay open.
+
+Route2 again, from a clean checkout (run so1)
+---------------------------------------------
+
+``make signoff`` on a clean checkout of 46f0a16 rebuilt the tile from
+synthesis with route2's steps. Placement, the tree, global route and its
+repair (399 hold buffers, -12.2 ps setup and -9.7 ps hold at global route)
+came out as in route2, and the detailed router again ended with no marker
+after 63 minutes on ten threads (71 for the whole step, beside the
+cluster's placement). The routed
+netlist (``6_final.v``) and the abstract (``dfc_tile.lef``) are identical,
+byte for byte, to route2's, and the insertion delays written with the views
+are the same (201.4 ps at SS, 152.0 at TT, 124.1 at FF).
 
 ECO stage
 ---------

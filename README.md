@@ -7,15 +7,16 @@ decoder, the link ports and the clock and reset logic (`dfc_cluster`). It is
 built in ASAP7 for a 900 MHz core clock. Work travels as 48-bit tokens over
 two input and two output links to the mesh router that abuts the south edge.
 
-The design is **not signed off**. Both levels are routed and have been
-through a full `signoff run`, and both end SIGNOFF OPEN: every failing item
-stands in `signoff/pending` with its figure and cause (see Sign-off and Open
-items). The RTL is frozen at
+The design is **not signed off**. `make signoff` has rebuilt both levels from
+a clean checkout to GDS and signed both off (run so1), and the cluster has
+since been rebuilt from its clock tree with balanced clock gates (run crt4).
+Both levels end SIGNOFF OPEN: every failing item stands in `signoff/pending`
+with its figure and cause (see Sign-off and Open items). The RTL is frozen at
 commit 3a52d62.
 
 ![Routed cluster](runs/dfc_cluster_route.png)
 
-Routed `dfc_cluster` (run crt2), the cluster's own wiring on M2 to M9 with
+Routed `dfc_cluster` (run crt4), the cluster's own wiring on M2 to M9 with
 the eight tiles as outlines: the crossbar band along the south edge, the row
 channel and the three vertical channels, M7 over the tiles and the M8 and M9
 grid. The routed tile is in `runs/dfc_tile_route.png`, the placed pictures
@@ -27,30 +28,30 @@ are beside it.
 |---|---|---|---|
 | Throughput, peak workload | 8,000 operations per 1,000 cycles | 8,000 | bench peak_workload, signoff on d833e05 |
 | Throughput, four acc = acc op k contexts per tile | 8,000 | 8,000 | bench accumulate, feb7e73 |
-| Tile setup at SS, signoff | met | -7.7 ps (30 port-input endpoints) | route2, 2cb4fb2 |
-| Tile hold, signoff, worst corner | met | -11.6 ps at FF (26 endpoints) | route2, 2cb4fb2 |
-| Cluster setup at SS, signoff (tile by its Liberty) | met | -28.0 ps (12 band endpoints) | crt2, b440b69 |
-| Cluster hold, signoff | met | met at SS, TT and FF | crt2, b440b69 |
-| Flat timing, both levels' netlists and SPEF | met | setup -28.0 ps, hold -11.3 ps at SS, -3.3 ps at FF | `scripts/flat_timing.tcl`, route2 and crt2 |
-| Tile clock insertion delay at SS | 200 ps (budget) | 232.5 ps with a BUFx2 on clk, 201.4 ps without | route2 |
-| Skew over all registers of the cluster | 5% of the period (55.6 ps) | 94.6 ps at SS, 51.4 ps at FF; tiles 28.6 ps before the band at SS | `scripts/clock_skew.tcl`, route2 and crt2 |
-| Router markers | none | none at both levels | route2, crt2 |
-| DRC and LVS, tile | clean | pass | signoff, route2 |
-| Static IR drop at peak power, tile | 0.6% (4.2 mV) | 0.245% (1.7 mV) | signoff, route2 |
-| Static IR drop at peak power, cluster, fed at the 20 bumps | 1.8% (12.6 mV) | 0.98% (6.9 mV) on VSS, 0.76% on VDD | signoff, crt2 |
-| Peak power at TT | | 6.07 mW a tile, 56.0 mW the cluster | signoff, route2 and crt2 |
-| DRC and LVS, cluster | clean | pass | signoff, crt2 |
+| Tile setup at SS, signoff | met | -7.7 ps (30 port-input endpoints) | so1 (= route2), 46f0a16 |
+| Tile hold, signoff, worst corner | met | -11.6 ps at FF (26 endpoints) | so1 (= route2), 46f0a16 |
+| Cluster setup at SS, signoff (tile by its Liberty) | met | -13.3 ps (5 clock-gate enables); -11.4 ps in crt3 | crt4, bfe92bf |
+| Cluster hold, signoff | met | -0.4 ps at FF, -1.7 ps in shift (one port into a tile); +7.3 ps in crt3 | crt4, bfe92bf |
+| Flat timing, both levels' netlists and SPEF | met | setup -14.6 ps at SS; hold +20.9 ps at SS, +6.1 ps at FF | `scripts/flat_timing.tcl`, so1 and crt4 |
+| Tile clock insertion delay at SS | 200 ps (budget) | 232.5 ps with a BUFx2 on clk, 201.4 ps without | so1 (= route2) |
+| Skew over all registers of the cluster | 5% of the period (55.6 ps) | 70.5 ps at SS, 53.0 ps at FF; tiles 12.5 ps after the band at SS | `scripts/clock_skew.tcl`, so1 and crt4 |
+| Router markers | none | none at both levels | so1, crt4 |
+| DRC and LVS, tile | clean | pass | signoff, so1 |
+| Static IR drop at peak power, tile | 0.6% (4.2 mV) | 0.245% (1.7 mV) | signoff, so1 |
+| Static IR drop at peak power, cluster, fed at the 20 bumps | 1.8% (12.6 mV) | 0.93% (6.5 mV) | signoff, crt4 |
+| Peak power at TT | | 6.07 mW a tile, 56.1 mW the cluster | signoff, so1 and crt4 |
+| DRC and LVS, cluster | clean | pass | signoff, crt4 |
 | Tile cells at CONTEXTS 24 | about 26,000 (plan) | 21,361 | synthesis, 3a52d62 |
 | Cluster own cells | about 14,000 (plan) | 10,477 | synthesis, 3a52d62 |
-| All levels | about 222,000 (plan) | 181,365 from synthesis, 161,592 counted by signoff (open figure, see below) | synthesis, 3a52d62; signoff, crt2 |
-| Tile outline and utilization | 58% at floorplan | 64.80 x 92.88 um, 58.6% at floorplan, 70.5% routed | route2 |
-| Cluster aspect ratio | about 1.3:1 | 1.21:1 (275.6 x 227.9 um) | crt2 |
-| Channels between tiles | at most 12 um | 4.32 um (x), 10.8 um (y) | `scripts/check_routed.tcl` on crt2 |
-| Routing layers | tile M1 to M6, cluster M1 to M7, M8 and M9 supply only | as specified | `scripts/check_routed.tcl` on route2 and crt2 |
+| All levels | about 222,000 (plan) | 181,365 from synthesis, 161,592 counted by signoff (open figure, see below) | synthesis, 3a52d62; signoff, crt4 |
+| Tile outline and utilization | 58% at floorplan | 64.80 x 92.88 um, 58.6% at floorplan, 70.5% routed | so1 (= route2) |
+| Cluster aspect ratio | about 1.3:1 | 1.21:1 (275.6 x 227.9 um) | crt4 |
+| Channels between tiles | at most 12 um | 4.32 um (x), 10.8 um (y) | `scripts/check_routed.tcl` on crt4 |
+| Routing layers | tile M1 to M6, cluster M1 to M7, M8 and M9 supply only | as specified | `scripts/check_routed.tcl` on so1 and crt4 |
 | Pins | south edge only, router's order | south edge, router's order | `scripts/check_tile.tcl`, `scripts/check_cluster_floorplan.tcl` |
 | Mutants caught | 85% of 30, 70% of 20 control | 96.7%, 100% | signoff mutants, feb7e73 |
 | Coverage | 90% of lines and branches | 100% lines, 99.0% branches | signoff coverage |
-| SLVT share | at most 25% | 0% at both levels (LVT only) | `scripts/slvt_share.tcl` on route2 and crt2 |
+| SLVT share | at most 25% | 0% at both levels (LVT only) | `scripts/slvt_share.tcl` on so1 and crt4 |
 
 No legal CONTEXTS brings the tile to the planned 26,000 cells: 24, the upper
 limit, gives 21,361 (Tile sizing by synthesis, in runs/). The all-levels count
@@ -107,20 +108,24 @@ Other targets:
 | `make route-images` | the routed pictures in `runs/`, from each level's GDS |
 | `make model` | protocol model checking, outside CI |
 
-The tile's routing takes about an hour on ten threads and the cluster's
-about half an hour on nine. `make signoff` has not yet been run in one piece
-from a clean checkout: the figures above come from the stages run one by one
-in this workspace, and are named by run in `runs/`.
+`make signoff` builds the tile to its routed views while the cluster is
+synthesized and placed on the tile's early views, then signs the tile off
+beside the cluster's tree and route, and the cluster beside the project's
+checks. From a clean checkout of 46f0a16 it took 3 h 16 min here (run so1);
+the tile's routing alone takes about 70 minutes on ten threads and the
+cluster's about 40 on eight. Make decides by file dates, so every stage runs
+again after a fresh checkout.
 
 ## Sign-off
 
-`signoff run` on the routed tile (run route2) ends OPEN: everything passes,
-DRC, LVS, IR and gate simulation included, except setup and hold on port
-registers and the slew of 14 pins, which stand in `signoff/pending` with
-their figures and causes. On the cluster (run crt2) it ends OPEN as well: DRC, LVS, IR, power and
-hold pass, and setup inside the band, slew, clock slew, unbuffered ports and
-the tile abstract stand in `signoff/pending`; `levels` is open with the tile.
-Figures are recorded in `runs/signoff.csv`, and the sign-off record is in
+`signoff run` on the routed tile (run so1, identical to route2) ends OPEN:
+everything passes, DRC, LVS, IR and gate simulation included, except setup
+and hold on port registers and the slew of 14 pins, which stand in
+`signoff/pending` with their figures and causes. On the cluster (run crt4)
+DRC, LVS, IR and power pass, and setup on clock-gate enables, hold on one
+port into a tile, slew, clock slew, unbuffered ports and the tile abstract
+stand in `signoff/pending`; `levels` is open with the tile. Figures are
+recorded in `runs/signoff.csv`, and the sign-off record is in
 `runs/signoff.rst`.
 
 The project's own checks on the final layout stand beside it, each with its
@@ -130,15 +135,18 @@ under keys without a colon.
 
 ## Open items
 
-- The band's clock tree spreads the band registers over 43 ps at SS, because
-  the tree builder puts the 77 clock gates on a macro tree with unequal delay
-  chains. The cluster misses setup by 28.0 ps on band paths because of it
-  (Cluster routing, in runs/).
-- The tile branch of the cluster's tree was balanced on placement estimates,
-  and once routed the tile registers sit 28.6 ps before the band at SS. The
-  flat timing then misses hold by 11.3 ps at SS and 3.3 ps at FF on paths
-  from the tiles into the crossbar, which the cluster's own timing with the
-  tile's Liberty does not see. The skew over all registers is 94.6 ps at SS.
+- The cluster misses setup by 13.3 ps on clock-gate enables: a gate's clock
+  pin is reached about 75 ps before its registers, and the enable logic from
+  a band register takes 933 ps (Cluster routing, in runs/).
+- The clock gates are balanced by delay buffers at their clock pins, which
+  took the band's spread from 44 to 30 ps at SS; the rounds stop near 19 ps
+  on the estimates, since a buffer adds 13 to 24 ps. The skew over all
+  registers is 70.5 ps at SS against 55.6 ps.
+- The tile branch is balanced at SS on placement estimates, with wire
+  figures taken from run crt2's extraction. In crt4 the tiles came 12.5 ps
+  after the band at SS and 17.9 ps at FF, which, with no buffer on the port,
+  leaves hold at `scan_in[1]` into `u_tile0` 0.4 ps short at FF (1.7 ps in
+  shift).
 - The tile misses setup by 7.7 ps and hold by 11.6 ps on port registers. The
   926 ps input budget and the 5% derate on 232 ps of insertion leave the
   port paths a window too narrow for the hold buffers they got. The tile's
@@ -146,15 +154,22 @@ under keys without a colon.
   200 ps budget (201.4 ps from a strong driver, as the cluster drives it).
 - The ECO stage on routed databases does not work yet: its detailed route
   read guides for every net and was stopped at 628,593 markers in iteration 0.
-- Slew: 14 tile pins and 30 cluster pins over 320 ps at SS, and four band
-  registers at 66 ps of clock slew at TT. A tile run with slew repair at
-  global route (route3) was stopped at 4 router markers after two hours.
-- 33 cluster ports meet logic with no buffer, because `buffer_ports` crashes
+- Slew: 14 tile pins and 21 cluster pins over 320 ps at SS, and four band
+  registers at 63.2 ps of clock slew at TT. A tile run with slew repair at
+  global route (route3) stalled at 4 router markers, so the tile's route step
+  is route2's.
+- 25 cluster ports meet logic with no buffer, because `buffer_ports` crashes
   the detailed placer in the route step.
 - The cluster was routed on the tile abstract from the tile's tree database,
   whose obstructions differ by 11 nm and 49 nm from the routed tile's.
-- `make signoff` has not been run from a clean checkout, and make rebuilds by
-  file dates, so a changed stage script rebuilds every later stage.
+- Routed results move between runs of the same steps: crt3 repeated crt2's
+  steps from a clean checkout and missed setup by 11.4 ps where crt2 missed
+  by 28.0. The two differ already at global route (-58.8 against -60.0 ps
+  before repair), and crt2's route ran on nine threads, crt3's on the eight
+  that the Makefile pins.
+- Make rebuilds by file dates, so a changed stage script rebuilds every later
+  stage. Run so2 reused so1's tile and band tree by giving the copied files
+  newer dates.
 - The cluster comes out at 1.21:1 rather than about 1.3:1, because the tile
   pitch rounds to the 8.64 um strap pitch with 4.32 um channels.
 - The peak workload keeps all 24 contexts of every tile active and fed, but
