@@ -119,7 +119,9 @@ with the cluster's SPEF at SS:
   tile pins with the extracted ones, and delay buffers are added on the early
   side until the two are within 6 ps at SS.
 
-On the band tree of run so1 (the same database as crt2's), run ccts4 gave::
+On crt2's band tree, run ccts4 gave the lines below. Run so1 rebuilt that band
+tree with the same log apart from the tile abstract it read (the early one,
+as the Makefile gives; crt2's step had read the routed tile's)::
 
    clock gates: 77, registers' means at SS from 270.3 to 311.6 ps
    clock gate balancing, round 1: 74 gates tuned, 66 buffers; registers' means at SS from 295.5 to 324.7 ps

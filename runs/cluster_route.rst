@@ -92,10 +92,11 @@ the detailed router (on eight threads, where crt2's ran on nine), none after
 39 minutes, and setup -11.4 ps at SS instead of -28.0. The worst paths are now clock-gate enables, from band registers into
 the gates of ``u_link_in0`` and ``u_input3``.
 
-Run crt4 routes the tree of run ccts4 (clock gates balanced, tile branch on
-the extracted wire figures), through ``make signoff`` on a checkout of
-bfe92bf whose tile and whose cluster up to the band's tree are those of so1
-(their inputs are unchanged, and so1's tile is byte for byte route2's). Its
+Run crt4 routes the tree database of run ccts4 (clock gates balanced, tile
+branch on the extracted wire figures), through ``make signoff`` on a checkout
+of bfe92bf into which ccts4's database and so1's tile and cluster front end
+were copied (their inputs are unchanged, and so1's tile is byte for byte
+route2's). ccts4 itself ran on crt2's band tree (Cluster clock tree). Its
 detailed route went from 7,430 markers to none in 34 minutes on eight
 threads.
 

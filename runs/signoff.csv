@@ -2,19 +2,19 @@ name,figure,value
 dfc_cluster,bench_issue_per_kcycle,8000
 dfc_cluster,bench_peak_window_end_ns,1649
 dfc_cluster,bench_peak_window_start_ns,538
-dfc_cluster,cell_area_um2,1937.07
+dfc_cluster,cell_area_um2,1944.4
 dfc_cluster,core_area_um2,61432
 dfc_cluster,die_area_um2,62807.4
 dfc_cluster,excepted_endpoints,4
 dfc_cluster,exceptions,10
-dfc_cluster,hold_slack_ns,0.005805
+dfc_cluster,hold_slack_ns,-0.001695
 dfc_cluster,max_delays_ns,0.6
 dfc_cluster,period_ns,1.111
-dfc_cluster,power_mw,55.9832
-dfc_cluster,setup_slack_ns,-0.027974
+dfc_cluster,power_mw,56.1241
+dfc_cluster,setup_slack_ns,-0.013279
 dfc_cluster,synth_cells,10477
 dfc_cluster,timed_endpoints,10165
-dfc_cluster,wire_length_um,253347
+dfc_cluster,wire_length_um,253554
 dfc_tile,bench_issue_per_kcycle,8000
 dfc_tile,bench_peak_window_end_ns,1649
 dfc_tile,bench_peak_window_start_ns,538

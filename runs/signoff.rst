@@ -1,16 +1,61 @@
-Sign-off of the first full pass
-===============================
+Sign-off
+========
 
-``signoff run`` was run in full on both levels: on the routed tile of run
-route2 (``signoff/dfc_tile.toml``) and on the routed cluster of run crt2
-(``signoff/dfc_cluster.toml``), each in the func and shift modes at SS, TT
-and FF, with the power workload set to the bench run ``peak_workload``
-and, for the cluster, the IR sources at the 20 bumps. Both were run with
-``--record``, which wrote ``runs/signoff.csv``. Every failing item stands in
-``signoff/pending`` with its figure and cause.
+``signoff run`` was run in full on both levels, in the func and shift modes
+at SS, TT and FF, with the power workload set to the bench run
+``peak_workload`` and, for the cluster, the IR sources at the 20 bumps:
 
-Tile (route2)
--------------
+- first on the stages run one by one (tile route2, cluster crt2), where the
+  configuration was mended (below);
+- then by ``make signoff`` on a clean checkout of 46f0a16 (run so1: tile
+  so1, identical to route2, and cluster crt3), which rebuilt both levels
+  from the RTL, signed both off and ran the project's checks;
+- then by ``make signoff`` on a checkout of bfe92bf (run so2), which
+  routed, finished and signed off the cluster (run crt4) from the tree
+  database of run ccts4. ccts4 ran bfe92bf's ``cts.tcl`` in the workspace on
+  crt2's band tree, whose log matches so1's apart from the tile abstract it
+  read; the tile and the cluster's front end are so1's, whose inputs that
+  commit does not change.
+
+``runs/signoff.csv`` is written with ``--record`` from the final databases
+(tile so1, cluster crt4), with the pending rows that describe them. Every
+failing item stands in ``signoff/pending`` with its figure and cause.
+
+make signoff
+------------
+
+Run so1 took 3 h 16 min on this machine: the tile to its routed views in
+1 h 14 min (its route 71 minutes on ten threads) while the cluster was
+synthesized, placed and given its band tree on the tile's early views; then
+the tile's sign-off beside the cluster's tree, route and GDS (47 minutes);
+then the cluster's sign-off (21 minutes, 20 of them DRC) beside the
+project's checks (1 h 14 min, most of it in the bad inputs of the flat and
+routed checks). Its summary (``scripts/signoff_summary.sh``)::
+
+   dfc_tile: SIGNOFF OPEN dfc_tile (not signed off): 24 passed; open: slack, electrical; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   dfc_cluster: SIGNOFF OPEN dfc_cluster (not signed off): 24 passed; open: macros, slack, clocks, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+   project checks failed: check-clock-skew check-flat-cases check-flat-timing
+   make: *** [Makefile:61: signoff] Error 1
+
+``check-flat-cases`` fails because its list wants the design's own flat
+timing and skew to pass, which they do not (Project checks, below); its bad
+inputs all failed as they should. The tile scan shift and the SLVT share
+on the final databases did not run in so1: they were recipe lines of
+``signoff-checks``, which ``make -k`` skips once a prerequisite fails. They
+are prerequisites now, and were run by hand on so1 and so2's databases::
+
+   PASS scan_shift: all 4 chains return the shifted pattern
+   PASS slvt_share: dfc_tile is within the SLVT limit
+   PASS slvt_share: dfc_cluster is within the SLVT limit
+
+Run so2 took 1 h 53 min from the cluster's route. Its summary::
+
+   dfc_tile: SIGNOFF OPEN dfc_tile (not signed off): 24 passed; open: slack, electrical; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   dfc_cluster: SIGNOFF FAIL dfc_cluster (not signed off): 24 passed; failed: slack; open: macros, clocks, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+   project checks failed: check-clock-skew check-flat-cases check-flat-timing
+
+Tile (route2, so1)
+------------------
 
 The first run failed on three configuration items, which were mended before
 the run that counts: the power workload was given as ``peak_workload`` where
@@ -40,7 +85,9 @@ wire length                 172,020 um
 ==========================  ===========================================
 
 DRC, LVS, routing, gate simulation of all twelve bench runs, equivalence,
-crossings and mutants pass.
+crossings and mutants pass. Run so1's tile is byte for byte route2's, and its
+sign-off gave the same figures and verdict (24 passed; open: slack,
+electrical).
 
 Cluster (crt2)
 --------------
@@ -83,27 +130,78 @@ all levels' cells           161,592
 wire length                 253,347 um
 ==========================  ===========================================
 
+Cluster (crt3, crt4)
+--------------------
+
+On crt3 (so1) the items of crt2 failed again, with other figures, and
+setup moved from the band's data paths to clock-gate enables::
+
+   OPEN  slack        29 of 30 items passed
+           fail setup/func/SS: -0.011356 ns (at least 0), u_xbar.u_input7.buffer_valid[0]$_SDFF_PN0_/QN to u_xbar.u_link_in0.u_input.u_buffer0_gate.u_icg/ENA; 4 of 4956 endpoints miss
+   SIGNOFF OPEN dfc_cluster (not signed off): 24 passed; open: macros, slack, clocks, electrical, levels
+
+On crt4 (so2) hold failed at FF on one endpoint, which no pending row
+covered::
+
+   FAIL  slack        27 of 30 items passed
+           fail hold/func/FF: -0.000357 ns (at least 0), scan_in[1] to u_tile0/scan_in[1]; 1 of 4955 endpoints miss
+           fail hold/shift/FF: -0.001695 ns (at least 0), scan_in[1] to u_tile0/scan_in[1]; 1 of 4936 endpoints miss
+           fail setup/func/SS: -0.013279 ns (at least 0), u_xbar.u_input4.buffer_valid[0]$_SDFF_PN0_/QN to u_xbar.u_input3.u_buffer1_gate.u_icg/ENA; 5 of 4956 endpoints miss
+   SIGNOFF FAIL dfc_cluster (not signed off): 24 passed; failed: slack; open: macros, clocks, electrical, levels
+
+The port drives the tile pin with no buffer, and the tiles' registers are
+17.9 ps after the band's at FF (Cluster routing). The miss now stands in
+``signoff/pending``. The runs with ``--record`` on the final databases
+(bdecc86's pending rows) end::
+
+   SIGNOFF OPEN dfc_tile (not signed off): 23 passed; open: slack, electrical; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN dfc_cluster (not signed off): 23 passed; open: macros, slack, clocks, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+(``record`` is not applicable in a run that writes the record.)
+
+==========================  ============  ============  ============
+Figure                      crt2          crt3 (so1)    crt4 (so2)
+==========================  ============  ============  ============
+setup slack, SS             -28.0 ps      -11.4 ps      -13.3 ps
+hold slack                  +5.8 ps       +7.3 ps       -1.7 ps
+clock latency, SS           496.0 ps      493.0 ps      459.5 ps
+clock skew (band)           43.1 ps       44.2 ps       30.4 ps
+port skew                   26.9 ps       29.0 ps       18.2 ps
+clock slew at TT            66.0 ps       62.5 ps       63.2 ps
+pins over the slew limit    30            25            21
+unbuffered ports            33            33            25
+power at TT, peak workload  56.0 mW       56.0 mW       56.1 mW
+IR drop at the bumps        0.98%         0.98%         0.93% (6.5 mV)
+wire length                 253,347 um    253,337 um    253,554 um
+all levels' cells           161,592       161,592       161,592
+==========================  ============  ============  ============
+
+DRC, LVS, IR, power, routing, gate simulation, equivalence, crossings and
+mutants pass on all three; ``levels`` is open because the tile's run is.
+
 Project checks
 --------------
 
-==========================  ======================================  =========
-Check                       Result on route2 and crt2               Verdict
-==========================  ======================================  =========
-flat timing, func, SS       setup -28.0 ps, hold -11.3 ps           miss
-flat timing, func, TT       hold -4.3 ps                            miss
-flat timing, func, FF       hold -3.3 ps                            miss
-flat timing, shift          met at SS, TT and FF                    pass
-skew, SS                    94.6 ps over 55.6 ps                    miss
-skew, FF                    51.4 ps                                 pass
-routed layout, tile         no signal above M6, all placed          pass
-routed layout, cluster      no signal above M7, tiles R0 on grid    pass
-SLVT share                  0% at both levels                       pass
-==========================  ======================================  =========
+==========================  ==================  ==================  =========
+Check                       route2 and crt2     so1 (crt3)          so2 (crt4)
+==========================  ==================  ==================  =========
+flat timing, func, SS       -28.0 / -11.3 ps    -11.4 / -10.2 ps    -14.6 / +20.9 ps
+flat timing, func, TT       hold -4.3 ps        hold -4.0 ps        pass
+flat timing, func, FF       hold -3.3 ps        hold -3.1 ps        pass
+flat timing, shift          pass                pass                pass
+skew, SS (limit 55.6 ps)    94.6 ps             91.2 ps             70.5 ps
+skew, FF                    51.4 ps, pass       46.5 ps, pass       53.0 ps, pass
+routed layout, tile         pass                pass                pass
+routed layout, cluster      pass                pass                pass
+SLVT share                  0%, pass            0%, pass            0%, pass
+==========================  ==================  ==================  =========
+
+Flat timing gives setup / hold slack; a negative figure is a miss.
 
 The cluster scan shift (all 36 chains, with the routed tile's netlist) and
 the tile scan shift (routed tile) pass, as does the four-state reset
 simulation. Each check was seen to fail on its bad inputs on the final
-layout::
+layout; so1 and so2 printed the same lines::
 
    tests/run_routed_checks.sh
    ok    scan_shift_cluster (pass)
@@ -130,13 +228,16 @@ layout::
 
 The two misses are the design's, listed above, not the checks'.
 
-The flat hold misses are on paths from the tiles' output registers into the
-crossbar's port registers. The cluster's own timing does not see them,
+In so1, as in crt2, the flat hold misses are on paths from the tiles'
+output registers into the crossbar's port registers, because the tiles are
+clocked before the band. The cluster's own timing does not see them,
 because it reads the tile's Liberty, whose clock tree path is the mean of
-the tile's registers.
+the tile's registers. In so2 the tiles come after the band, and flat hold
+is met at every corner.
 
 Not run
 -------
 
-- ``make signoff`` in one piece from a clean checkout. The stages were run
-  one by one in this workspace.
+- Run so2 did not rebuild the tile, the cluster's front end or its tree; it
+  took them from so1 and ccts4 (above).
+- ``signoff run --release`` has not been run, since neither level passes.

@@ -168,8 +168,8 @@ under keys without a colon.
   before repair), and crt2's route ran on nine threads, crt3's on the eight
   that the Makefile pins.
 - Make rebuilds by file dates, so a changed stage script rebuilds every later
-  stage. Run so2 reused so1's tile and band tree by giving the copied files
-  newer dates.
+  stage. Run so2 reused so1's tile and cluster front end and ccts4's tree
+  database by giving the copied files newer dates in stage order.
 - The cluster comes out at 1.21:1 rather than about 1.3:1, because the tile
   pitch rounds to the 8.64 um strap pitch with 4.32 um channels.
 - The peak workload keeps all 24 contexts of every tile active and fed, but
