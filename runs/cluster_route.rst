@@ -89,8 +89,9 @@ Run crt3 is the cluster of run so1: ``make signoff`` on a clean checkout of
 46f0a16, with crt2's steps. It came out different: -58.8 ps before repair
 at global route where crt2 had -60.0, 6,877 markers after the first pass of
 the detailed router (on eight threads, where crt2's ran on nine), none after
-39 minutes, and setup -11.4 ps at SS instead of -28.0. The worst paths are now clock-gate enables, from band registers into
-the gates of ``u_link_in0`` and ``u_input3``.
+39 minutes, and setup -11.4 ps at SS instead of -28.0. The worst paths
+are now clock-gate enables, the worst from ``u_input7`` buffer valid into
+the enable of ``u_link_in0``'s buffer0 gate.
 
 Run crt4 routes the tree database of run ccts4 (clock gates balanced, tile
 branch on the extracted wire figures), through ``make signoff`` on a checkout
