@@ -8,6 +8,9 @@
 #   eco_size_margin  a slew margin in percent: each driver over the limit less
 #                    that margin is first sized to the smallest cell of its
 #                    function that meets it on the extracted wires (eco_slew.tcl)
+#   eco_split        1 to split, with eco_size_margin, each net whose load pins
+#                    are still over that target once the drivers are sized,
+#                    by a buffer near its latest loads (eco_slew.tcl)
 
 source flow/common/settings.tcl
 
@@ -57,6 +60,13 @@ if {[info exists eco_plan]} {
     }
     puts "planned edits: [expr {[llength $planned_edits] / 3}] cells resized"
 }
+# nets whose load pins stay over the target once the drivers are sized; they
+# are split by a buffer inside the incremental route (eco_split_loads)
+set split_nets {}
+if {[info exists eco_size_margin] && [info exists eco_split] && $eco_split} {
+    set split_nets [eco_load_slew_nets \
+        [expr {[sta::max_slew_check_limit] * (1 - $eco_size_margin / 100.0)}]]
+}
 
 # parasitics
 # The extracted parasitics are read over placement estimates, so that the nets
@@ -91,7 +101,8 @@ puts "hold endpoints within the margin: $hold_misses, setup endpoints missed: $s
     slew violations: $slew_misses"
 
 set block [ord::get_db_block]
-if {!$hold_misses && !$slew_misses && !$setup_misses && ![llength $planned_edits]} {
+if {!$hold_misses && !$slew_misses && !$setup_misses && ![llength $planned_edits]
+        && ![dict size $split_nets]} {
     foreach {enable net} $tied_enables {
         connect_pin [get_nets $net] [get_pins $enable]
     }
@@ -218,6 +229,12 @@ if {[llength $planned_edits]} {
     foreach corner $corners {
         read_spef -corner $corner $eco_spef
     }
+}
+
+# long nets whose loads sizing did not bring under the target
+if {[dict size $split_nets]} {
+    set split_buffers [eco_split_loads $split_nets]
+    puts "load slew: [llength $split_buffers] buffers inserted"
 }
 
 # slew and setup

@@ -116,3 +116,94 @@ proc eco_size_slew_drivers {margin} {
     }
     return $edits
 }
+
+# load pins over the target on the extracted wires, by net:
+# {net {pin slew ...} ...}
+# Sizing mends a driver's own slew, but on a long net with many loads the
+# slew is lost in the wire: in run cr1 a BUFx24 at 17 ps drove 42 loads to
+# 325 ps, and a BUFx6f at 106 ps drove 46 loads to 326 ps. With eco_split
+# set, those nets are split by a buffer (eco_split_loads); in run cr3 that
+# left the router with 453 markers in the crossbar, and the step is off.
+# Clock and supply nets are left out, and so are the tiles' pins, whose
+# Liberty views set no slew limit.
+proc eco_load_slew_nets {target} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        set over {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq "NULL"} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > $target} {
+                lappend over [get_full_name $pin] $slew
+            }
+        }
+        if {[llength $over]} {
+            dict set found [$net getName] $over
+        }
+    }
+    puts [format "load slew: %d nets with load pins over %.1f ps on the extracted wires" \
+        [dict size $found] $target]
+    return $found
+}
+
+# The loads of each net that eco_load_slew_nets found are ranked by their
+# extracted slew, and the later half of them (at least every pin over the
+# target) move to a BUFx4f at their centroid, which takes their pins and
+# the wire among them off the driver's net. A net with one load gets the
+# buffer halfway between its driver and that load instead. Returns the
+# buffers' names.
+proc eco_split_loads {nets} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set buffers {}
+    set index 0
+    dict for {name over} $nets {
+        set net [$block findNet $name]
+        set ranked {}
+        set driver {}
+        foreach iterm [$net getITerms] {
+            set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+            set pin [sta::find_pin $pin_name]
+            lappend ranked [list $pin [get_property $pin slew_max] $iterm]
+        }
+        set ranked [lsort -real -decreasing -index 1 $ranked]
+        set count [expr {max([llength $over] / 2, ([llength $ranked] + 1) / 2)}]
+        set moved [lrange $ranked 0 [expr {$count - 1}]]
+        set x 0.0
+        set y 0.0
+        set pins {}
+        foreach entry $moved {
+            lassign [[lindex $entry 2] getAvgXY] ok px py
+            set x [expr {$x + $px / $count}]
+            set y [expr {$y + $py / $count}]
+            lappend pins [lindex $entry 0]
+        }
+        if {[llength $ranked] == 1 && $driver ne ""} {
+            lassign [$driver getAvgXY] ok dx dy
+            set x [expr {($x + $dx) / 2}]
+            set y [expr {($y + $dy) / 2}]
+        }
+        # odb's names keep their escapes, so the pins go by object, not name
+        set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+            -buffer_name eco_split${index}_ -net_name eco_split${index}_net]
+        if {$buffer eq ""} {
+            error "load slew: no buffer inserted on $name"
+        }
+        puts [format "load slew: %s, %d loads, worst %.1f ps: %d loads to %s at %.2f %.2f" $name \
+            [llength $ranked] [lindex $ranked 0 1] $count [get_full_name $buffer] \
+            [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        lappend buffers [get_full_name $buffer]
+        incr index
+    }
+    return $buffers
+}

@@ -23,5 +23,9 @@ set eco_out build/dfc_cluster/5_eco.odb
 # slew misses are sized on them with a 10% margin (eco_slew.tcl), before
 # repair_design buffers what sizing leaves.
 set eco_size_margin 10
+# Splitting the nets whose load pins stay over 288 ps was tried in run cr3
+# and is off: its buffers fell in the crossbar's densest area, and the
+# router ended with 453 markers there (runs/closure.rst).
+set eco_split 0
 source flow/dfc_cluster/branch_trim.tcl
 source flow/common/eco.tcl
