@@ -198,8 +198,11 @@ for net in nets:
 
 
 # Drops are drawn in bands of 0.5 mV on a palette, blue at zero to red at the
-# worst drop, with a bar below that has a tick at every millivolt.
-band_mv = 0.5
+# worst drop, with a bar below that has a tick at every millivolt. An 8-bit
+# palette holds 256 colours, white and black among them, so a worst drop over
+# 127 mV widens the band in steps of 0.5 mV (in release 1.1's run the bad
+# input with one bump reached that, and the map stopped before its verdict).
+band_mv = 0.5 * max(1, int(numpy.ceil(top / (0.5 * 254))))
 bands = max(1, int(numpy.ceil(top / band_mv)))
 white, black = bands, bands + 1
 
