@@ -1025,17 +1025,22 @@ the falling edge of scan_clk delivers each one a cycle early.
    * - Check
      - Bench of feb7e73
      - Bench of e3edcfe (signoff on 95ab4ec)
+     - Release 1.1's run (rel11, f26d5b1)
    * - Mutants caught, all modules
      - 29 of 30 (the inverted scan_clk input of the clock mux survived)
      - 30 of 30, one more proved equivalent
+     - 30 of 30, one more proved equivalent
    * - Mutants caught, control logic
+     - 20 of 20
      - 20 of 20
      - 20 of 20
    * - Branches covered
      - 103 of 104 (the scan_clk arm of the clock mux)
      - 100 of 100
+     - 100 of 100
    * - Lines covered
      - 201 of 201
+     - 205 of 205
      - 205 of 205
 
 Protocol model checking

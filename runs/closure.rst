@@ -396,8 +396,118 @@ the tiles' mean between 14.4 ps before and 7.6 ps after the band's at SS,
 and between 6.8 ps before and 1.9 ps after it at FF (cr1's figures). The
 trim balances the pins alone, and sees neither window.
 
-Attempts in this round
-----------------------
+Three more attempts, after cr2
+------------------------------
+
+cr3 (slew, on cr1's routed cluster): the load pins themselves. Sign-off
+on cr1 left the far loads of two band nets over 320 ps with their drivers
+at 106 and 17 ps. Their wire resistance is the cause: on cr1's final
+database the placement estimate of ``net1238`` is 22.9 fF and 116 ps at
+``_14453_/A2``, and the extraction 27.4 fF, 8.66 kOhm summed over its 230
+resistors, and 325.5 ps there. The capacitance is 1.2 times the estimate
+and the slew 2.8 times. cr3 adds a step to the ECO's planning
+(``eco_split`` in ``flow/common/eco.tcl``, ``eco_load_slew_nets`` and
+``eco_split_loads`` in ``flow/common/eco_slew.tcl``). After the sizing,
+every net whose load pins on standard cells read over 288 ps on the
+extracted wires is split: the later half of its loads by extracted slew
+(at least every pin over 288 ps) moves to a BUFx4f at their centroid, and
+a net with one load gets the buffer halfway to it. On cr1's route it found
+23 nets and inserted 23 buffers, and the ECO then routed 84 nets again.
+Setup read -17.1 ps after the planned edits and +10.0 ps after
+repair_timing. The detailed router did not converge. It went from 4
+markers to 453 in its last iterations, all of them between x 170 and 190
+um and y 10 and 30 um, which is the crossbar's block of AO21 and AO221
+multiplexers where both 46-load nets and their two new buffers sit. The
+step is kept in the flow, switched off (``set eco_split 0`` in
+``flow/dfc_cluster/eco.tcl``). cr3 is that flow with ``eco_split 1``, run
+on cr1's routed cluster.
+
+cr5 (skew, on base1's routed cluster, as cr2): the band in the trim's
+cost. The trim of cr1 and cr2 balanced the tile clk pins alone. In cr5 the
+tile's views also write its own earliest and latest register clock
+arrivals from the clk pin (``dfc_tile_CORNER.arrivals``: 179.0 to 224.3 ps
+at SS, 110.6 to 139.1 ps at FF, the same span as the skew check's), and
+the trim measures the band's registers (436.7 to 459.7 ps at SS, 250.1 to
+269.4 ps at FF) and sizes the row buffers to the smallest skew over all
+registers that these give at the worse corner, with a tenth of the pins'
+spread added. Before the trim that skew read 54.4 ps; the trim resized 2
+of the 14 buffers and brought it to 46.9 ps, the rows 0.5 ps apart at SS
+and 1.1 ps at FF. The ECO routed with no marker. Measured on the final
+extraction by the skew check, the skew was 48.2 ps at SS and 42.0 ps at FF,
+with the tiles' mean 6.8 ps after the band's at SS and 12.9 ps at FF; the
+final stage reported setup +2.9 ps and hold +6.8 ps. That is cr2's result
+to 0.1 ps: on this route the band lies inside the tiles' window and the
+skew is the tiles' own span (45.3 ps at SS) plus the pins' spread, which
+neither trim can shorten. The ECO's routes of the resized cells' nets put
+every tile pin about 5 ps later than the trim reckoned on the wires before
+the ECO (251.7 to 253.3 ps, against 256.9 to 259.8 ps at the final
+extraction), in cr2 and cr5 alike.
+
+cr4 (slew, the flow of f26d5b1 from placement on base1's tile): a fanout
+limit of 32 at the placement repair (``set_max_fanout 32`` ahead of
+repair_design in ``flow/dfc_cluster/place.tcl``), so that the crossbar's
+select nets are split where they are still legal and routable. Placement
+repair found 87 fanout violations and built trees of BUFx2 for them; setup
+at placement went from +77.7 ps (cr1) to -48.3 ps, -33.7 ps after the tree
+(cr1 +2.9 ps) and +0.2 ps after the repair at global route, which put in 55
+buffers for 30 slew misses. The ECO's trim resized 2 branch cells, found
+no driver over 288 ps to size, and repaired setup from -23.3 ps to +8.9
+ps; the final stage reported setup +6.9 ps and hold +5.2 ps, and a scan of
+every load pin on standard cells at the final extraction (a session
+script, not committed) found none over 320 ps and one over 300 ps (300.7
+ps, a crossbar input fed by a far-row tile). cr4 ran with
+4 route threads, at low priority beside the release run, and sign-off was
+not run on it. The limit is not in the flow: release 1.1's run (below)
+met the slew without it.
+
+Release 1.1's run (rel11)
+-------------------------
+
+``make signoff`` from a fresh clone of f26d5b1 with an empty ``build/``,
+on this machine (15 cores, 47 GiB), from 07:49:47 to 13:42:33 UTC on
+2026-12-24: 5 h 53 min, with cr4 and cr5 sharing the machine for part of
+it. The flow is cr1's without the branch rule: far-row buffers at
+placement, the branch on the tree's own rule, and the trim and slew sizing
+in the ECO. The tile reproduced base1 and r1 (ECO -5.78 to +5.87 ps,
+insertion 198.6 ps at SS and 122.2 ps at FF), and the cluster's placement
+and tree reproduced cr1's (setup +77.7 ps placed, +2.9 ps after the tree).
+
+====================================================  ===============  ===============
+Item                                                  r1               rel11
+====================================================  ===============  ===============
+Slew misses at global route, first round              145              21
+Drivers over 288 ps, extracted, before the ECO        11 over 320      0
+Row offset before the trim, SS / FF                   7.5 / 4.2 ps     4.9 / 2.6 ps
+Branch cells resized by the trim                      none             5
+Row offset at the final extraction, SS / FF           12.5 ps at SS    -0.1 / +1.4 ps
+Tile clk pins at the final extraction, SS             not recorded     255.8 to 259.1
+Skew over all registers, SS / FF                      60.2 / 46.3 ps   48.6 / 42.0 ps
+Tiles' mean minus band's mean, SS / FF                3.4 / 12.6 ps    7.3 / 14.6 ps
+Sign-off slew, pins over 320 ps at SS                 3                0
+Sign-off setup at SS / hold                           +3.4 / +6.0 ps   +6.1 / +5.3 ps
+====================================================  ===============  ===============
+
+Sign-off in that run: dfc_tile SIGNOFF PASS, 27 passed. dfc_cluster
+SIGNOFF FAIL, 27 passed, on two items that the run's own results made
+stale: ``electrical`` failed because nothing failed any more under the
+pending slew row ("remove the row"), and ``record`` because the cell area,
+1970.1 um2 with the far-row buffers, lies outside 1916.8 +/- 38.3 um2
+recorded in release 1.0. Of the project's checks every one passed but
+``check-ir-cases``: its bad input that feeds the cluster from one bump
+reached 127.2 mV, and ``scripts/ir_map.py`` stopped on its 8-bit palette
+(ValueError) before writing the expected FAIL line, so the case counted as
+a miss. ``make handoff`` wrote every view of both levels.
+
+After the run, both pending rows were removed (nothing is pending), and
+``signoff run signoff/dfc_cluster.toml --record`` was run again on the
+run's ``build/`` to write the cluster's figures to ``runs/signoff.csv``.
+The IR map now widens its colour band past 127 mV; on the run's one-bump
+case it then ends ``FAIL ir_map: VDD 127.16 mV (simulated), VSS 95.57 mV
+(simulated) over the 21 mV limit``, as the case expects. The whole
+``check-ir-cases`` was not run again.
+
+Attempts, all rounds for release 1.1
+------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -407,37 +517,51 @@ Attempts in this round
      - Cause it acts on
      - Result
    * - Cluster slew at SS
-     - a row-channel buffer on each of the 253 band nets to the far row, at
-       placement (cr1)
+     - a row-channel buffer on each band net to the far row, at placement
+       (cr1, rel11)
      - the estimate drew these nets straight across the near tile
-     - no far-row driver over 288 ps once extracted; 10 load pins of two
-       band nets over 320 ps (worst 325.5 ps)
+     - no far-row driver over 288 ps once extracted, in cr1 and rel11
    * - Cluster slew at SS
      - drivers sized on the extracted wires to the smallest cell under
-       288 ps, in the ECO's planning step (cr2, without the buffers)
+       288 ps, in the ECO's planning step (cr2, rel11)
      - repair_design judged edited nets on placement estimates
-     - 18 drivers resized, among them ``place1994`` (378.9 to 284.3 ps)
-       and ``_15898_`` (340.6 to 238.2 ps); no pin over 320 ps in the final
-       stage's own report; sign-off not run
+     - 18 drivers resized in cr2; none needed in rel11
+   * - Cluster slew at SS
+     - the far loads of long high-fanout nets moved to a buffer, in the ECO
+       (cr3)
+     - wire resistance 2.8 times the estimate's slew on two 46-load nets
+     - the router ended with 453 markers in the crossbar; not kept
+   * - Cluster slew at SS
+     - a fanout limit of 32 at the placement repair (cr4)
+     - the same nets, split where still routable
+     - no pin over 320 ps by the load scan; setup -33.7 ps after the
+       tree, +6.9 ps at the final stage; not signed off; not kept
    * - Skew over all registers
-     - a double-spacing rule on the branch nets at global route (cr1)
+     - a double-spacing rule on the branch nets (cr1)
      - the near row's branch nets carried more capacitance
-     - the rule replaced the tree's own, the branch got slower: 78.1 ps
+     - the branch got slower: 78.1 ps; removed
    * - Skew over all registers
      - the branch's row buffers sized on the extracted wires to the
-       smallest pin spread (cr1, cr2)
+       smallest pin spread (cr1, cr2, rel11)
      - the tree balanced the rows on estimates
-     - rows within 1.6 ps (cr1) and 1.6 ps (cr2); skew 48.1 ps at SS and
-       42.0 ps at FF in cr2
+     - rows within 1.4 ps; 48.6 ps at SS and 42.0 ps at FF in rel11
+   * - Skew over all registers
+     - the same trim with the band's and the tile's register windows in its
+       cost (cr5)
+     - the trim did not see the band
+     - 48.2 ps at SS, cr2's result; the band already lay inside the
+       tiles' window. Not in the flow.
 
 Not run or not checked
 ----------------------
 
-- No ``make signoff`` of a clean checkout of this round's flow, so release
-  1.1 is not built. cr1 and cr2 ran the cluster's stages on base1's tile,
-  and cr2 only the ECO and final stages.
-- The far-row buffers and the branch on the tree's own rule have not run
-  together: cr1 had the buffers and the extra rule, cr2 neither.
-- cr2 ran the skew check only, not sign-off or the other project checks.
-- The branch trim balances the tile clk pins and not the band against the
-  tiles. The ECO's slew sizing looks at driver pins only.
+- cr3, cr4 and cr5 did not run sign-off; cr4 and cr5 ran on base1's tile.
+- The fanout limit of cr4 and the windowed trim of cr5 are not in the
+  flow, and their changes are not committed, so those two runs do not
+  rebuild from this repository: cr4 is f26d5b1 with the one line given
+  above, and cr5 changed the tile's views (the register window, written
+  as ``dfc_tile_CORNER.arrivals``) and the trim's cost as described.
+- ``check-ir-cases`` was not run again after the IR map's fix; only its
+  one-bump case's map step was.
+- The cluster's sign-off with ``--record`` was run on rel11's ``build/``
+  after the pending rows were removed; it is not part of the make run.

@@ -317,3 +317,58 @@ The commit is the one whose files the run used.
      -
      - 93bba39
      - Round for release 1.1
+   * - cr3
+     - dfc_cluster
+     - ECO on cr1's routed cluster with its nets' far loads split by 23 buffers (``eco_split 1``): 453 router markers left in the crossbar
+     - +10.0 (ECO estimate)
+     - 0
+     - +5.8
+     -
+     - 453
+     -
+     - f0d9d05 with eco_split 1, on 55ff1e1's route
+     - Round for release 1.1
+   * - cr4
+     - dfc_cluster
+     - f26d5b1 from placement with a fanout limit of 32 (not committed): -33.7 ps after the tree, +6.9 ps at the final stage, not signed off
+     - +6.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     -
+     - f26d5b1 and one line
+     - Round for release 1.1
+   * - cr5
+     - dfc_cluster
+     - ECO and final on base1's routed cluster with the band in the trim's cost (not committed): skew 48.2 ps at SS, 42.0 ps at FF
+     - +2.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     -
+     - f26d5b1 and the trim's change
+     - Round for release 1.1
+   * - rel11 (tile)
+     - dfc_tile
+     - ``make signoff`` from a fresh clone with an empty ``build/``, 5 h 53 min: SIGNOFF PASS, reproduces base1 and r1
+     - +4.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 3,960
+     - f26d5b1
+     - Release 1.1's run
+   * - rel11 (cluster)
+     - dfc_cluster
+     - same run: no pin over 320 ps, skew 48.6 ps at SS and 42.0 ps at FF, rows within 1.4 ps; SIGNOFF FAIL on the stale pending row and the recorded area only
+     - +6.1
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 1,970
+     - f26d5b1
+     - Release 1.1's run

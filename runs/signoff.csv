@@ -3,19 +3,19 @@ dfc_cluster,bench_issue_per_kcycle,8000
 dfc_cluster,bench_peak_window_end_ns,1733
 dfc_cluster,bench_peak_window_start_ns,622
 dfc_cluster,bench_ready_contexts_per_tile,23.25
-dfc_cluster,cell_area_um2,1916.75
+dfc_cluster,cell_area_um2,1970.12
 dfc_cluster,core_area_um2,60956.1
 dfc_cluster,die_area_um2,62320.3
 dfc_cluster,excepted_endpoints,4
 dfc_cluster,exceptions,10
-dfc_cluster,hold_slack_ns,0.006018
+dfc_cluster,hold_slack_ns,0.005296
 dfc_cluster,max_delays_ns,0.6
 dfc_cluster,period_ns,1.111
-dfc_cluster,power_mw,52.6041
-dfc_cluster,setup_slack_ns,0.003352
+dfc_cluster,power_mw,52.7624
+dfc_cluster,setup_slack_ns,0.006123
 dfc_cluster,synth_cells,10121
 dfc_cluster,timed_endpoints,10245
-dfc_cluster,wire_length_um,254509
+dfc_cluster,wire_length_um,255566
 dfc_tile,bench_issue_per_kcycle,8000
 dfc_tile,bench_peak_window_end_ns,1733
 dfc_tile,bench_peak_window_start_ns,622

@@ -7,29 +7,23 @@ decoder, the link ports and the clock and reset logic (`dfc_cluster`). It is
 built in ASAP7 for a 900 MHz core clock. Work travels as 48-bit tokens over
 two input and two output links to the mesh router that abuts the south edge.
 
-The tile is signed off, and the cluster is **not signed off**. Run r1,
-`make signoff` from a clean checkout of 2679538, rebuilt both levels to GDS
-and signed them off. The tile passes every check of `signoff`. The cluster
-has one open item in sign-off, 3 pins over the slew limit, and the project's
-skew check misses at SS (60.2 ps against 55.6 ps). Both stand in
-`signoff/pending` with their figures and causes (see Sign-off and Open
-items, and the closure records in runs/). The RTL is frozen at commit
-3a52d62, with one reasoned change after it (the crossbar input's buffer, so
-that no clock-gate enable depends on an arbiter's grant).
-
-The flow has changed since release 1.0, and release 1.1 has not been built
-yet. The cluster's placement now buffers every band net to the far row in
-the row channel, and the ECO sizes the tile branch's row buffers and the
-slow drivers on the extracted wires. Run cr1 (cluster stages only, on a
-reproduction of r1's tile) took every far-row driver under the slew limit
-and brought the two tile rows within 1.6 ps of each other, but left 10
-load pins of two band nets up to 5.5 ps over the slew limit, and a
-branch rule that it also tried made the skew worse (78.1 ps). Run cr2,
-without that rule and without the far-row buffers (ECO and final stages
-on base1's routed cluster), met the skew limit at both corners (48.1 ps
-at SS, 42.0 ps at FF) with no pin over the slew limit in its final
-report; sign-off was not run on it. The figures below are still release 1.0's
-(run r1), and the round is recorded in `runs/closure.rst`.
+Release 1.1 is commit f26d5b1, built as run rel11: `make signoff` from a
+fresh clone of f26d5b1 with an empty `build/`, which took 5 h 53 min on
+the 15-core build machine. The tile signs off (SIGNOFF PASS). The cluster
+met every limit in that run: no pin over the slew limit, setup +6.1 ps,
+hold +5.3 ps, and skew over all registers of 48.6 ps at SS and 42.0 ps at
+FF against 55.6 ps. Its verdict in the run was SIGNOFF FAIL on two items
+that the run itself made stale: the pending slew row, under which nothing
+failed any more, and the cell area recorded at release 1.0 (1916.8 um2,
+1970.1 um2 now with the far-row buffers). Both pending rows were then
+removed and the cluster's sign-off was run again with `--record` on
+rel11's `build/` (see Release 1.1). Of the project's checks, every one
+passed but the IR checks' bad-input script, whose one-bump case stopped the
+IR map on its palette before its FAIL line; the map is fixed after the
+release. The RTL is frozen at commit 3a52d62, with one reasoned change
+after it (the crossbar input's buffer, so that no clock-gate enable
+depends on an arbiter's grant). The closure rounds are in
+`runs/closure.rst`.
 
 ![Routed cluster](runs/dfc_cluster_route.png)
 
@@ -47,22 +41,22 @@ wiring, and the placed pictures are beside it.
 |---|---|---|---|
 | Throughput, peak workload | 8,000 operations per 1,000 cycles, every context ready | 8,000, 23.25 ready contexts per tile | bench peak_workload, signoff on e3edcfe |
 | Throughput, four acc = acc op k contexts per tile | 8,000 | 8,000 | bench accumulate, feb7e73 |
-| Tile setup at SS, signoff | met | +4.3 ps | r1, 2679538 |
-| Tile hold, signoff, worst corner | met | +6.4 ps at FF | r1, 2679538 |
-| Cluster setup at SS, signoff (tile by its Liberty) | met | +3.4 ps | r1, 2679538 |
-| Cluster hold, signoff | met | +6.0 ps, met at every corner and mode | r1, 2679538 |
-| Slew at SS, signoff | at most 320 ps | tile met; cluster 3 pins over (worst 339.8 ps) | r1, 2679538 |
-| Flat timing, both levels' netlists and SPEF | met | setup +3.4 ps at SS; hold +22.6 ps at SS, +13.5 ps at TT, +6.4 ps at FF; shift mode met | `scripts/flat_timing.tcl`, r1 |
+| Tile setup at SS, signoff | met | +4.3 ps | rel11, f26d5b1 (r1 the same) |
+| Tile hold, signoff, worst corner | met | +6.4 ps at FF | rel11, f26d5b1 (r1 the same) |
+| Cluster setup at SS, signoff (tile by its Liberty) | met | +6.1 ps | rel11, f26d5b1 |
+| Cluster hold, signoff | met | +5.3 ps, met at every corner and mode | rel11, f26d5b1 |
+| Slew at SS, signoff | at most 320 ps | met at both levels (release 1.0: cluster 3 pins over, worst 339.8 ps) | rel11, f26d5b1 |
+| Flat timing, both levels' netlists and SPEF | met | setup +4.4 ps at SS; hold +17.9 ps at SS, +11.6 ps at TT, +5.3 ps at FF; shift mode met | `scripts/flat_timing.tcl`, rel11 |
 | Tile clock insertion delay at SS | 200 ps (budget) | 198.6 ps (slow view), 195.1 ps in the flat check | r1 |
-| Skew over all registers of the cluster | 5% of the period (55.6 ps) | 60.2 ps at SS, 46.3 ps at FF; tiles 3.4 ps after the band at SS, 12.6 ps at FF | `scripts/clock_skew.tcl`, r1 |
-| Router markers | none | none at both levels, after the route and after each ECO | r1 |
-| DRC and LVS, tile | clean | pass | signoff, r1 |
+| Skew over all registers of the cluster | 5% of the period (55.6 ps) | 48.6 ps at SS, 42.0 ps at FF; tiles 7.3 ps after the band at SS, 14.6 ps at FF; tile rows within 1.4 ps (release 1.0: 60.2 ps at SS) | `scripts/clock_skew.tcl`, rel11 |
+| Router markers | none | none at both levels, after the route and after each ECO | rel11 |
+| DRC and LVS, tile | clean | pass | signoff, rel11 |
 | Static IR drop at peak power, tile | 0.6% (4.2 mV) | 2.28 mV VDD, 2.94 mV VSS over the peak window; signoff 1.50 and 1.77 mV at its whole-run 5.665 mW | `make check-ir` on r1 (2679538) with the bench of e3edcfe; signoff on r1's databases with that bench (1441083) |
 | Static IR drop at peak power, cluster, fed at the 20 bumps | 1.8% (12.6 mV) | 5.46 mV VDD, 5.77 mV VSS over the peak window; signoff 4.26 and 4.12 mV at its whole-run 52.60 mW | `make check-ir` on r1 (2679538) with the bench of e3edcfe; signoff on r1's databases with that bench (1441083) |
-| Static IR drop, both levels at 1.25 times peak power | 21 mV a rail | 9.68 mV VDD, 10.88 mV VSS (10.03 and 11.59 mV with idle nets at their estimated rates) | `make check-ir` on r1 (2679538) |
+| Static IR drop, both levels at 1.25 times peak power | 21 mV a rail | 9.47 mV VDD, 10.32 mV VSS (9.82 and 11.06 mV with idle nets at their estimated rates) | `make check-ir` in rel11 (f26d5b1) |
 | Peak power at TT | | 72.39 mW over the peak window, 7.80 to 7.88 mW a tile; signoff 5.665 mW a tile and 52.60 mW the cluster averaged over the whole run | `scripts/ir_rails.tcl` on r1 (2679538); signoff on r1's databases with the bench of e3edcfe (1441083) |
 | Toggle rates against the probabilistic estimate | at least 90% a unit | frame store read path 100%, crossbar data paths 92% | `make check-activity`, e3edcfe |
-| DRC and LVS, cluster | clean | pass | signoff, r1 |
+| DRC and LVS, cluster | clean | pass | signoff, rel11 |
 | Tile cells at CONTEXTS 24 | about 26,000 (plan) | 21,361 | synthesis, 3a52d62 |
 | Cluster own cells | about 14,000 (plan) | 10,477 | synthesis, 3a52d62 |
 | All levels | about 222,000 (plan) | 181,365 from synthesis, 161,592 counted by signoff (open figure, see below) | synthesis, 3a52d62; signoff, crt4 |
@@ -71,8 +65,8 @@ wiring, and the placed pictures are beside it.
 | Channels between tiles | at most 12 um | 4.32 um (x), 6.48 um (y) | `scripts/check_routed.tcl` on r1 |
 | Routing layers | tile M1 to M6, cluster M1 to M7, M8 and M9 supply only | as specified | `scripts/check_routed.tcl` on r1 |
 | Pins | south edge only, router's order | south edge, router's order | `scripts/check_tile.tcl`, `scripts/check_cluster_floorplan.tcl` |
-| Mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | signoff mutants on d0bf5b2 |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches | signoff coverage on d0bf5b2 |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30 (one more proved equivalent), 20 of 20 | signoff mutants, rel11 |
+| Coverage | 90% of lines and branches | 205 of 205 lines, 100 of 100 branches | signoff coverage, rel11 |
 | SLVT share | at most 25% | 0% at both levels (LVT only) | `scripts/slvt_share.tcl` on r1 |
 
 No legal CONTEXTS brings the tile to the planned 26,000 cells: 24, the upper
@@ -176,18 +170,24 @@ signature.
 
 ## Sign-off
 
-`signoff run` on run r1 and again on the release run (see Release): the tile
+`signoff run` in release 1.1's run rel11 (see Release 1.1): the tile
 passes every check, DRC, LVS, IR, gate simulation, setup, hold, slew and
-port skew included. The cluster passes every check except the slew of 3
-pins, which stands in `signoff/pending`. The sign-off record is in
+port skew included. The cluster met every limit, and failed only
+`electrical`, because its pending slew row no longer matched a failure,
+and `record`, on the cell area recorded at release 1.0. Both pending rows
+are removed: `signoff/pending` is empty. The sign-off record is in
 `runs/signoff.rst`, and the closure rounds in `runs/closure.rst`.
 
 The project's own checks on the final layout stand beside it, each with its
 bad inputs (`tests/run_project_checks.sh`, `tests/run_flat_checks.sh`,
 `tests/run_routed_checks.sh`, `tests/run_handoff_checks.sh`,
-`tests/run_ir_checks.sh`). On r1 every one passes except the skew at SS
-(60.2 ps), which also stands in `signoff/pending`, under a key without a
-colon.
+`tests/run_ir_checks.sh`). In rel11 every one passed, the skew at SS and
+the flat checks' good skew case included, except `tests/run_ir_checks.sh`:
+its one-bump bad input reached 127.2 mV and `scripts/ir_map.py` stopped on
+its 8-bit palette before printing the FAIL line that the case expects.
+The map now widens its colour band past 127 mV, and on that case's
+results it prints the expected FAIL line; the whole script was not run
+again.
 
 ## Release 1.0
 
@@ -204,29 +204,65 @@ when this release was marked. In r1 every project check passed except the
 skew at SS and the flat checks' good skew case, and `make handoff` wrote
 every view of both levels.
 
+## Release 1.1
+
+Release 1.1 is commit f26d5b1 with the records that follow it, built as run
+rel11: `make signoff` from a fresh clone of f26d5b1 with an empty `build/`
+(not copied), run to the end on the 15-core, 47 GiB build machine from
+07:49:47 to 13:42:33 UTC on 2026-12-24, 5 h 53 min, with other runs (cr4,
+cr5) sharing the machine for part of it. It built both levels, signed both
+off, ran every project check and the IR checks, and `make handoff` wrote
+every view of both levels. Its verdicts: `dfc_tile` SIGNOFF PASS (27
+passed) and `dfc_cluster` SIGNOFF FAIL (27 passed; `electrical` and
+`record` failed, see Sign-off), and `check-ir-cases` failed (see Sign-off);
+every other project check passed. The figures in the table above are
+rel11's where the table names it. The make exited 2.
+
+After the run, the two pending rows were removed and
+`signoff run signoff/dfc_cluster.toml --record` was run on rel11's
+`build/` to write the cluster's figures (cell area 1970.1 um2, with the
+far-row buffers) to `runs/signoff.csv`. It gave SIGNOFF PASS for
+`dfc_cluster` (28 passed; `record` not applicable in a run that writes it),
+with `electrical` passing and nothing pending. The release is therefore not a single clean SIGNOFF
+PASS of both levels from one `make signoff`: that needs the next run of
+`make signoff` on a commit that carries the empty pending list, the new
+record and the IR map's fix.
+
 ## Open items
 
-- Skew over all registers is 60.2 ps at SS against 55.6 ps in release 1.0.
-  Each tile spreads its registers over 45.2 ps, so the skew meets the
-  limit only while the tiles' clk pins lie within a few ps of each other
-  and the band's registers lie inside the tiles' window (the tiles' mean
-  between 14.4 ps before and 7.6 ps after the band's at SS). The ECO's
-  branch trim now balances the pins on the extracted wires (row offset
-  within 1.6 ps in cr1 and cr2) but does not see the band. In cr2 the
-  tiles' mean came 7.2 ps after the band's and the skew was 48.1 ps at SS.
-  The far-row buffers and this trim have not yet run together.
-- Slew: the far-row drivers that release 1.0 left over 320 ps are buffered
-  at placement (cr1) or sized in the ECO (cr2). In cr1, 10 load pins at SS
-  and 18 at FF, on two high-fanout band nets (46 and 42 loads), end up to
-  5.5 ps over the limit with their drivers at 106 and 17 ps. Neither sizing
-  nor the ECO's repair_design mends a slew lost in the wire's resistance.
+- Release 1.1's `make signoff` did not end in SIGNOFF PASS for the
+  cluster, though it met every limit: the pending slew row and the
+  recorded cell area were stale (see Release 1.1), and they are updated
+  after the run. The IR checks' bad-input script missed its one-bump case
+  on the IR map's palette, fixed after the run and not yet run again in
+  full.
+- Skew over all registers is 48.6 ps at SS in rel11 against 55.6 ps. Each
+  tile spreads its own registers over 45.2 ps, so the margin is the tiles'
+  pin spread and where the band falls: the skew meets the limit only while
+  the tiles' mean lies between 14.4 ps before and 7.6 ps after the band's
+  at SS; rel11 has it 7.3 ps after. The branch trim balances the pins and
+  does not see the band. A trim with the band in its cost (cr5) gave the
+  same 48.2 ps on base1's route and is not in the flow.
+- Slew: two high-fanout crossbar nets (42 and 46 loads) read up to 325 ps
+  at their far loads in cr1, and 304 ps in cr2, with drivers under 110 ps;
+  their routed resistance gives 2.8 times the estimated slew. rel11 met the
+  limit, but nothing in the flow guards them: splitting them in the ECO
+  (cr3) left the router with 453 markers, and a fanout limit at placement
+  (cr4) met it by a scan of the load pins but cost 33.7 ps of setup after
+  the tree, recovered at global route; cr4 was not signed off.
+- The tiles' input pins carry no slew limit in the tile's Liberty views, so
+  sign-off does not judge them. A scan of every load pin on the final
+  extraction (a session script, not committed) read tile inputs up to
+  734 ps on cr2's route, without far-row buffers, and up to 395 ps on
+  cr1's, with them.
 - Sign-off averages power over the whole bench run (52.60 mW for the
   cluster), which includes the loading of the links before the peak window
   (72.39 mW), so its IR figures are below the project's. The project's IR
   check (runs/ir.rst) covers the peak window at 1.25 times.
 - The project's check of bad inputs for the flat checks
   (`tests/run_flat_checks.sh`) runs the skew check on the real layout as its
-  good case, so it reports that case as a miss while the skew misses.
+  good case, so it reports that case as a miss whenever the skew misses (it
+  passed in rel11).
 - In the peak workload the crossbar's token slot field never toggles and its
   tag field reaches 80% of the estimate, so the crossbar units stay at 92%
   (see Switching activity in the specification).
