@@ -6,7 +6,11 @@ status=0
 for level in tile cluster; do
     verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $logs/$level.log 2>/dev/null | tail -1)
     echo "dfc_$level: ${verdict:-no verdict (see $logs/$level.log)}"
-    [ "$verdict" = "SIGNOFF PASS" ] || status=1
+    # sign-off writes the level after the verdict: "SIGNOFF PASS dfc_tile: ..."
+    case "$verdict" in
+        "SIGNOFF PASS "*) ;;
+        *) status=1 ;;
+    esac
 done
 
 failed=$(grep -E 'make(\[[0-9]+\])?: \*\*\* \[[^]]*\]' $logs/checks.log 2>/dev/null | sed -E 's/.*\*\*\* \[[^]]*(check-[a-z-]+)\].*/\1/' | sort -u)
