@@ -1025,7 +1025,7 @@ the falling edge of scan_clk delivers each one a cycle early.
    * - Check
      - Bench of feb7e73
      - Bench of e3edcfe (signoff on 95ab4ec)
-     - Release 1.1's run (rel11, f26d5b1)
+     - Release 1.1's runs (rel11 on f26d5b1, rel12 on 3d06c67: the same figures)
    * - Mutants caught, all modules
      - 29 of 30 (the inverted scan_clk input of the clock mux survived)
      - 30 of 30, one more proved equivalent

@@ -460,8 +460,8 @@ ps, a crossbar input fed by a far-row tile). cr4 ran with
 not run on it. The limit is not in the flow: release 1.1's run (below)
 met the slew without it.
 
-Release 1.1's run (rel11)
--------------------------
+Release 1.1's first run (rel11)
+-------------------------------
 
 ``make signoff`` from a fresh clone of f26d5b1 with an empty ``build/``,
 on this machine (15 cores, 47 GiB), from 07:49:47 to 13:42:33 UTC on
@@ -506,6 +506,48 @@ case it then ends ``FAIL ir_map: VDD 127.16 mV (simulated), VSS 95.57 mV
 (simulated) over the 21 mV limit``, as the case expects. The whole
 ``check-ir-cases`` was not run again.
 
+Release 1.1's run (rel12)
+-------------------------
+
+``make signoff`` from a fresh clone of 3d06c67 with an empty ``build/``,
+on this machine, from 15:22:01 to 21:47:07 UTC on 2026-12-24: 6 h 25 min, with
+no other run beside it. 3d06c67 changes no flow stage from f26d5b1: it
+carries the empty pending list, the cluster's figures recorded on rel11's
+``build/``, the IR map's wider colour band and the ECO's load-split step,
+which the cluster's ECO leaves off (``eco_split 0``). The tile came out as
+in rel11 (the same netlist, extraction and views), and so did the cluster's
+placement and tree (the same logs). The cluster's global route then left
+rel11's on the same inputs and the same 8 threads: 140,649 vias against
+140,494, setup -49.0 ps against -50.1 ps before repair. From there on rel12
+is a layout of its own.
+
+====================================================  ===============  ===============
+Item                                                  rel11            rel12
+====================================================  ===============  ===============
+Slew misses at global route, first round              21               23
+Row offset before the trim, SS / FF                   4.9 / 2.6 ps     5.7 / 4.1 ps
+Branch cells resized by the trim                      5                3
+Row offset after the trim, as the ECO reckons it      -1.0 / +0.9 ps   -0.6 / +1.1 ps
+Row offset at the final extraction, SS / FF           -0.1 / +1.4 ps   +2.0 / +3.3 ps
+Tile clk pins at the final extraction, SS             255.8 to 259.1   262.1 to 266.2
+Skew over all registers, SS / FF                      48.6 / 42.0 ps   51.1 / 44.8 ps
+Tiles' mean minus band's mean, SS / FF                7.3 / 14.6 ps    9.9 / 16.4 ps
+Sign-off slew, worst pin at SS                        303.0 ps         304.3 ps
+Sign-off setup at SS / hold                           +6.1 / +5.3 ps   +5.4 / +4.8 ps
+Sign-off cell area                                    1970.1 um2       1967.9 um2
+====================================================  ===============  ===============
+
+Sign-off in that run: dfc_tile SIGNOFF PASS, 27 passed; dfc_cluster
+SIGNOFF PASS, 29 passed, ``electrical`` and ``record`` included. Every
+project check passed; ``check-ir-cases`` now reaches its one-bump case's
+FAIL line (VDD 127.15 mV, VSS 95.56 mV). ``make handoff`` wrote every view of both levels.
+
+The row offset at FF, 3.3 ps, is over the 3 ps that this round aimed at.
+The trim is planned on the routed wires before the ECO reroutes the nets
+it changed, and the reroute put the tile pins 6 to 9 ps later than the
+trim reckoned, the near row more than the far. Skew over all registers,
+which the offset feeds, stays within 55.6 ps at both corners.
+
 Attempts, all rounds for release 1.1
 ------------------------------------
 
@@ -518,14 +560,15 @@ Attempts, all rounds for release 1.1
      - Result
    * - Cluster slew at SS
      - a row-channel buffer on each band net to the far row, at placement
-       (cr1, rel11)
+       (cr1, rel11, rel12)
      - the estimate drew these nets straight across the near tile
-     - no far-row driver over 288 ps once extracted, in cr1 and rel11
+     - no far-row driver over 288 ps once extracted, in cr1, rel11 and
+       rel12
    * - Cluster slew at SS
      - drivers sized on the extracted wires to the smallest cell under
-       288 ps, in the ECO's planning step (cr2, rel11)
+       288 ps, in the ECO's planning step (cr2, rel11, rel12)
      - repair_design judged edited nets on placement estimates
-     - 18 drivers resized in cr2; none needed in rel11
+     - 18 drivers resized in cr2; none needed in rel11 and rel12
    * - Cluster slew at SS
      - the far loads of long high-fanout nets moved to a buffer, in the ECO
        (cr3)
@@ -542,9 +585,11 @@ Attempts, all rounds for release 1.1
      - the branch got slower: 78.1 ps; removed
    * - Skew over all registers
      - the branch's row buffers sized on the extracted wires to the
-       smallest pin spread (cr1, cr2, rel11)
+       smallest pin spread (cr1, cr2, rel11, rel12)
      - the tree balanced the rows on estimates
-     - rows within 1.4 ps; 48.6 ps at SS and 42.0 ps at FF in rel11
+     - rows within 1.4 ps; 48.6 ps at SS and 42.0 ps at FF in rel11;
+       rows 2.0 ps (SS) and 3.3 ps (FF) apart, 51.1 and 44.8 ps, in
+       rel12
    * - Skew over all registers
      - the same trim with the band's and the tile's register windows in its
        cost (cr5)
@@ -561,7 +606,9 @@ Not run or not checked
   rebuild from this repository: cr4 is f26d5b1 with the one line given
   above, and cr5 changed the tile's views (the register window, written
   as ``dfc_tile_CORNER.arrivals``) and the trim's cost as described.
-- ``check-ir-cases`` was not run again after the IR map's fix; only its
-  one-bump case's map step was.
-- The cluster's sign-off with ``--record`` was run on rel11's ``build/``
-  after the pending rows were removed; it is not part of the make run.
+- In rel11, ``check-ir-cases`` missed its one-bump case on the IR map's
+  palette; after the fix it ran in full in rel12 and passed.
+- The cluster's figures in ``runs/signoff.csv`` were recorded with
+  ``--record`` on rel11's ``build/`` after the pending rows were removed,
+  outside a make run; rel12 compared its own figures with them
+  (``record`` passed).

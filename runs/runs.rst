@@ -372,3 +372,25 @@ The commit is the one whose files the run used.
      - 1,970
      - f26d5b1
      - Release 1.1's run
+   * - rel12 (tile)
+     - dfc_tile
+     - ``make signoff`` from a fresh clone with an empty ``build/``, 6 h 25 min: SIGNOFF PASS, 27 passed; the same as rel11
+     - +4.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 3,960
+     - 3d06c67
+     - Release 1.1's run
+   * - rel12 (cluster)
+     - dfc_cluster
+     - same run: SIGNOFF PASS, 29 passed, ``record`` included; a layout of its own from global route on; skew 51.1 ps at SS and 44.8 ps at FF; every project check passed
+     - +5.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 1,968
+     - 3d06c67
+     - Release 1.1's run

@@ -24,16 +24,42 @@ at SS, TT and FF, with the power workload set to the bench run
   (see the README).
 
 ``runs/signoff.csv`` is written with ``--record`` from the final databases:
-the tile's row from r1 (rel11 reproduced its figures and passed ``record``)
-and the cluster's from rel11 (see Release 1.1 below). Before release 1.1
+the tile's row from r1 (rel11 and rel12 reproduced its figures and passed
+``record``) and the cluster's from rel11 (see Release 1.1 below; rel12
+passed ``record`` against it). Before release 1.1
 both rows were r1's, with the pending rows that described them. In that run
 ``dfc_tile`` gave SIGNOFF PASS and ``dfc_cluster`` SIGNOFF OPEN, with only
 the slew of 3 pins open. Earlier rounds recorded the figures of tile so1
-and cluster crt4. Every
-failing item stands in ``signoff/pending`` with its figure and cause.
+and cluster crt4. Nothing
+stands in ``signoff/pending`` since release 1.1; before it, every failing
+item stood there with its figure and cause.
 
-Release 1.1 (run rel11)
+Release 1.1 (run rel12)
 -----------------------
+
+``make signoff`` on a fresh clone of 3d06c67 with an empty ``build/`` took
+6 h 25 min (15:22:01 to 21:47:07 UTC, 2026-12-24), the tile's detailed route
+2 h 5 min of it, on the 15-core build machine with no other run beside it.
+Its summary (``scripts/signoff_summary.sh``)::
+
+   dfc_tile: SIGNOFF PASS dfc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   dfc_cluster: SIGNOFF PASS dfc_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   project checks: all passed
+   make: *** [Makefile:71: signoff] Error 1
+
+The last line is the summary script's own miss: it compared the whole
+verdict line with "SIGNOFF PASS" and returned 1 although both levels
+passed (see the README's Release 1.1); it is fixed after the run. The
+tile is rel11's (the same netlist, extraction and views): setup +4.3 ps,
+hold +6.4 ps, 5.665 mW, ``record`` passed. The cluster is a layout of its
+own from global route on (runs/closure.rst): setup +5.4 ps, hold +4.8 ps,
+52.74 mW, worst slew 304.3 ps at SS, IR 4.16 mV (0.594%) on VDD and
+3.83 mV on VSS at the bumps, cell area 1967.9 um2 (``record`` passed
+against rel11's 1970.1), lines 205 of 205, branches 100 of 100, mutants
+30 of 30 and 20 of 20, DRC on 128 of 638 windows (977 s).
+
+First run for release 1.1 (rel11)
+---------------------------------
 
 ``make signoff`` on a fresh clone of f26d5b1 with an empty ``build/`` took
 5 h 53 min (07:49:47 to 13:42:33 UTC, 2026-12-24), the tile's detailed

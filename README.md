@@ -7,29 +7,24 @@ decoder, the link ports and the clock and reset logic (`dfc_cluster`). It is
 built in ASAP7 for a 900 MHz core clock. Work travels as 48-bit tokens over
 two input and two output links to the mesh router that abuts the south edge.
 
-Release 1.1 is commit f26d5b1, built as run rel11: `make signoff` from a
-fresh clone of f26d5b1 with an empty `build/`, which took 5 h 53 min on
-the 15-core build machine. The tile signs off (SIGNOFF PASS). The cluster
-met every limit in that run: no pin over the slew limit, setup +6.1 ps,
-hold +5.3 ps, and skew over all registers of 48.6 ps at SS and 42.0 ps at
-FF against 55.6 ps. Its verdict in the run was SIGNOFF FAIL on two items
-that the run itself made stale: the pending slew row, under which nothing
-failed any more, and the cell area recorded at release 1.0 (1916.8 um2,
-1970.1 um2 now with the far-row buffers). Both pending rows were then
-removed and the cluster's sign-off was run again with `--record` on
-rel11's `build/` (see Release 1.1). Of the project's checks, every one
-passed but the IR checks' bad-input script, whose one-bump case stopped the
-IR map on its palette before its FAIL line; the map is fixed after the
-release. The RTL is frozen at commit 3a52d62, with one reasoned change
-after it (the crossbar input's buffer, so that no clock-gate enable
-depends on an arbiter's grant). The closure rounds are in
+Release 1.1 is commit 3d06c67, built as run rel12: `make signoff` from a
+fresh clone of 3d06c67 with an empty `build/`, which took 6 h 25 min on the
+15-core build machine. Both levels sign off: `dfc_tile` SIGNOFF PASS and
+`dfc_cluster` SIGNOFF PASS, and every project check passed, the IR checks
+and `make handoff` included. The cluster has no pin over the slew limit,
+setup +5.4 ps, hold +4.8 ps, and skew over all registers of 51.1 ps at SS
+and 44.8 ps at FF against 55.6 ps. The RTL is frozen at commit 3a52d62,
+with one reasoned change after it (the crossbar input's buffer, so that no
+clock-gate enable depends on an arbiter's grant). The closure rounds are in
 `runs/closure.rst`.
 
 ![Routed cluster](runs/dfc_cluster_route.png)
 
-Routed `dfc_cluster` (run r1). The eight tiles are the blue blocks and the
+Routed `dfc_cluster` (run rel12). The eight tiles are the blue blocks and the
 band's standard cells are drawn in green along the south edge, without
-fillers and taps. The cluster's signal wiring on M2 to M7 is drawn faintly
+fillers and taps; the far-row buffers (one BUFx4f on each net from the band
+to a far-row tile pin) stand in three groups in the row channel, at the tops
+of the vertical channels. The cluster's signal wiring on M2 to M7 is drawn faintly
 in the band, the row channel and the three vertical channels, and the M8 and
 M9 grid is shown by the centre lines of its VDD straps. The routed tile in
 `runs/dfc_tile_route.png` is drawn in the same way with its M5 and M6 signal
@@ -41,22 +36,22 @@ wiring, and the placed pictures are beside it.
 |---|---|---|---|
 | Throughput, peak workload | 8,000 operations per 1,000 cycles, every context ready | 8,000, 23.25 ready contexts per tile | bench peak_workload, signoff on e3edcfe |
 | Throughput, four acc = acc op k contexts per tile | 8,000 | 8,000 | bench accumulate, feb7e73 |
-| Tile setup at SS, signoff | met | +4.3 ps | rel11, f26d5b1 (r1 the same) |
-| Tile hold, signoff, worst corner | met | +6.4 ps at FF | rel11, f26d5b1 (r1 the same) |
-| Cluster setup at SS, signoff (tile by its Liberty) | met | +6.1 ps | rel11, f26d5b1 |
-| Cluster hold, signoff | met | +5.3 ps, met at every corner and mode | rel11, f26d5b1 |
-| Slew at SS, signoff | at most 320 ps | met at both levels (release 1.0: cluster 3 pins over, worst 339.8 ps) | rel11, f26d5b1 |
-| Flat timing, both levels' netlists and SPEF | met | setup +4.4 ps at SS; hold +17.9 ps at SS, +11.6 ps at TT, +5.3 ps at FF; shift mode met | `scripts/flat_timing.tcl`, rel11 |
-| Tile clock insertion delay at SS | 200 ps (budget) | 198.6 ps (slow view), 195.1 ps in the flat check | r1 |
-| Skew over all registers of the cluster | 5% of the period (55.6 ps) | 48.6 ps at SS, 42.0 ps at FF; tiles 7.3 ps after the band at SS, 14.6 ps at FF; tile rows within 1.4 ps (release 1.0: 60.2 ps at SS) | `scripts/clock_skew.tcl`, rel11 |
-| Router markers | none | none at both levels, after the route and after each ECO | rel11 |
-| DRC and LVS, tile | clean | pass | signoff, rel11 |
+| Tile setup at SS, signoff | met | +4.3 ps | rel12, 3d06c67 (rel11 and r1 the same) |
+| Tile hold, signoff, worst corner | met | +6.4 ps at FF | rel12, 3d06c67 (rel11 and r1 the same) |
+| Cluster setup at SS, signoff (tile by its Liberty) | met | +5.4 ps (rel11: +6.1 ps) | rel12, 3d06c67 |
+| Cluster hold, signoff | met | +4.8 ps, met at every corner and mode (rel11: +5.3 ps) | rel12, 3d06c67 |
+| Slew at SS, signoff | at most 320 ps | met at both levels, cluster worst 304.3 ps (release 1.0: cluster 3 pins over, worst 339.8 ps) | rel12, 3d06c67 |
+| Flat timing, both levels' netlists and SPEF | met | setup +4.4 ps at SS; hold +15.1 ps at SS, +9.5 ps at TT, +4.8 ps at FF; shift mode met (rel11: hold +17.9, +11.6, +5.3 ps) | `scripts/flat_timing.tcl`, rel12 |
+| Tile clock insertion delay at SS | 200 ps (budget) | 198.6 ps (slow view), 195.1 to 196.6 ps in the flat check | r1; flat check in rel12 |
+| Skew over all registers of the cluster | 5% of the period (55.6 ps) | 51.1 ps at SS, 44.8 ps at FF; tiles 9.9 ps after the band at SS, 16.4 ps at FF; near row's tile pins 2.0 ps after the far row's at SS, 3.3 ps at FF (rel11: 48.6 and 42.0 ps; release 1.0: 60.2 ps at SS) | `scripts/clock_skew.tcl`, rel12 |
+| Router markers | none | none at both levels, after the route and after each ECO | rel12 |
+| DRC and LVS, tile | clean | pass | signoff, rel12 |
 | Static IR drop at peak power, tile | 0.6% (4.2 mV) | 2.28 mV VDD, 2.94 mV VSS over the peak window; signoff 1.50 and 1.77 mV at its whole-run 5.665 mW | `make check-ir` on r1 (2679538) with the bench of e3edcfe; signoff on r1's databases with that bench (1441083) |
 | Static IR drop at peak power, cluster, fed at the 20 bumps | 1.8% (12.6 mV) | 5.46 mV VDD, 5.77 mV VSS over the peak window; signoff 4.26 and 4.12 mV at its whole-run 52.60 mW | `make check-ir` on r1 (2679538) with the bench of e3edcfe; signoff on r1's databases with that bench (1441083) |
-| Static IR drop, both levels at 1.25 times peak power | 21 mV a rail | 9.47 mV VDD, 10.32 mV VSS (9.82 and 11.06 mV with idle nets at their estimated rates) | `make check-ir` in rel11 (f26d5b1) |
+| Static IR drop, both levels at 1.25 times peak power | 21 mV a rail | 9.52 mV VDD, 10.30 mV VSS (9.87 and 11.02 mV with idle nets at their estimated rates; rel11: 9.47 and 10.32 mV) | `make check-ir` in rel12 (3d06c67) |
 | Peak power at TT | | 72.39 mW over the peak window, 7.80 to 7.88 mW a tile; signoff 5.665 mW a tile and 52.60 mW the cluster averaged over the whole run | `scripts/ir_rails.tcl` on r1 (2679538); signoff on r1's databases with the bench of e3edcfe (1441083) |
 | Toggle rates against the probabilistic estimate | at least 90% a unit | frame store read path 100%, crossbar data paths 92% | `make check-activity`, e3edcfe |
-| DRC and LVS, cluster | clean | pass | signoff, rel11 |
+| DRC and LVS, cluster | clean | pass | signoff, rel12 |
 | Tile cells at CONTEXTS 24 | about 26,000 (plan) | 21,361 | synthesis, 3a52d62 |
 | Cluster own cells | about 14,000 (plan) | 10,477 | synthesis, 3a52d62 |
 | All levels | about 222,000 (plan) | 181,365 from synthesis, 161,592 counted by signoff (open figure, see below) | synthesis, 3a52d62; signoff, crt4 |
@@ -65,8 +60,8 @@ wiring, and the placed pictures are beside it.
 | Channels between tiles | at most 12 um | 4.32 um (x), 6.48 um (y) | `scripts/check_routed.tcl` on r1 |
 | Routing layers | tile M1 to M6, cluster M1 to M7, M8 and M9 supply only | as specified | `scripts/check_routed.tcl` on r1 |
 | Pins | south edge only, router's order | south edge, router's order | `scripts/check_tile.tcl`, `scripts/check_cluster_floorplan.tcl` |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30 (one more proved equivalent), 20 of 20 | signoff mutants, rel11 |
-| Coverage | 90% of lines and branches | 205 of 205 lines, 100 of 100 branches | signoff coverage, rel11 |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30 (one more proved equivalent), 20 of 20 | signoff mutants, rel12 |
+| Coverage | 90% of lines and branches | 205 of 205 lines, 100 of 100 branches | signoff coverage, rel12 |
 | SLVT share | at most 25% | 0% at both levels (LVT only) | `scripts/slvt_share.tcl` on r1 |
 
 No legal CONTEXTS brings the tile to the planned 26,000 cells: 24, the upper
@@ -170,24 +165,18 @@ signature.
 
 ## Sign-off
 
-`signoff run` in release 1.1's run rel11 (see Release 1.1): the tile
-passes every check, DRC, LVS, IR, gate simulation, setup, hold, slew and
-port skew included. The cluster met every limit, and failed only
-`electrical`, because its pending slew row no longer matched a failure,
-and `record`, on the cell area recorded at release 1.0. Both pending rows
-are removed: `signoff/pending` is empty. The sign-off record is in
+`signoff run` in release 1.1's run rel12 (see Release 1.1): both levels
+give SIGNOFF PASS. Every check passed, DRC, LVS, IR, gate simulation,
+setup, hold, slew, port skew and the recorded figures (`record`) included,
+with nothing in `signoff/pending`. The sign-off record is in
 `runs/signoff.rst`, and the closure rounds in `runs/closure.rst`.
 
 The project's own checks on the final layout stand beside it, each with its
 bad inputs (`tests/run_project_checks.sh`, `tests/run_flat_checks.sh`,
 `tests/run_routed_checks.sh`, `tests/run_handoff_checks.sh`,
-`tests/run_ir_checks.sh`). In rel11 every one passed, the skew at SS and
-the flat checks' good skew case included, except `tests/run_ir_checks.sh`:
-its one-bump bad input reached 127.2 mV and `scripts/ir_map.py` stopped on
-its 8-bit palette before printing the FAIL line that the case expects.
-The map now widens its colour band past 127 mV, and on that case's
-results it prints the expected FAIL line; the whole script was not run
-again.
+`tests/run_ir_checks.sh`). In rel12 every one passed, the skew at SS, the
+flat checks' good skew case and the IR checks' one-bump case included, and
+each bad input failed as its case expects.
 
 ## Release 1.0
 
@@ -206,46 +195,59 @@ every view of both levels.
 
 ## Release 1.1
 
-Release 1.1 is commit f26d5b1 with the records that follow it, built as run
-rel11: `make signoff` from a fresh clone of f26d5b1 with an empty `build/`
+Release 1.1 is commit 3d06c67 with the records that follow it, built as run
+rel12: `make signoff` from a fresh clone of 3d06c67 with an empty `build/`
 (not copied), run to the end on the 15-core, 47 GiB build machine from
-07:49:47 to 13:42:33 UTC on 2026-12-24, 5 h 53 min, with other runs (cr4,
-cr5) sharing the machine for part of it. It built both levels, signed both
-off, ran every project check and the IR checks, and `make handoff` wrote
-every view of both levels. Its verdicts: `dfc_tile` SIGNOFF PASS (27
-passed) and `dfc_cluster` SIGNOFF FAIL (27 passed; `electrical` and
-`record` failed, see Sign-off), and `check-ir-cases` failed (see Sign-off);
-every other project check passed. The figures in the table above are
-rel11's where the table names it. The make exited 2.
+15:22:01 to 21:47:07 UTC on 2026-12-24, 6 h 25 min, with no other run on the
+machine. It built both levels, signed both off, ran every project check and
+the IR checks, and `make handoff` wrote every view of both levels. Its
+verdicts: `dfc_tile` SIGNOFF PASS (27 passed) and `dfc_cluster` SIGNOFF
+PASS (29 passed), and every project check passed. The make nevertheless
+exited 2: its last step, `scripts/signoff_summary.sh`, printed both PASS
+verdicts and "project checks: all passed", but compared the whole verdict
+line, which carries the level's name after "SIGNOFF PASS", with the bare
+words, and so returned 1. No run before rel12 had both levels pass, so
+the miss had not shown. The script now matches the verdict's first words;
+on rel12's logs it returns 0, on rel11's 1, and on rel12's logs with the
+tile's verdict altered 1. The
+figures in the table above are rel12's where the table names it. rel12
+built the same tile as rel11, and the cluster's placement and tree were
+the same; from global route on the cluster is a layout of its own (see
+Open items), with figures close to rel11's.
 
-After the run, the two pending rows were removed and
-`signoff run signoff/dfc_cluster.toml --record` was run on rel11's
-`build/` to write the cluster's figures (cell area 1970.1 um2, with the
-far-row buffers) to `runs/signoff.csv`. It gave SIGNOFF PASS for
-`dfc_cluster` (28 passed; `record` not applicable in a run that writes it),
-with `electrical` passing and nothing pending. The release is therefore not a single clean SIGNOFF
-PASS of both levels from one `make signoff`: that needs the next run of
-`make signoff` on a commit that carries the empty pending list, the new
-record and the IR map's fix.
+The first run for this release, rel11 (`make signoff` from a fresh clone of
+f26d5b1, 07:49:47 to 13:42:33 UTC on 2026-12-24, 5 h 53 min, with runs cr4
+and cr5 sharing the machine for part of it), built the same tile and a
+cluster that differs from rel12's from global route on. Its
+tile gave SIGNOFF PASS; its cluster met every limit but gave SIGNOFF FAIL on
+two items that the run itself made stale: `electrical`, because nothing
+failed any more under the pending slew row, and `record`, on the cell area
+recorded at release 1.0 (1916.8 um2, 1970.1 um2 with the far-row buffers).
+Its `check-ir-cases` missed the one-bump case, where `scripts/ir_map.py`
+stopped on its 8-bit palette at 127.2 mV before its FAIL line. Commit
+3d06c67 carries the empty pending list, the cluster's figures recorded on
+rel11's `build/` with `--record`, and the map's fix (c3cf04c).
 
 ## Open items
 
-- Release 1.1's `make signoff` did not end in SIGNOFF PASS for the
-  cluster, though it met every limit: the pending slew row and the
-  recorded cell area were stale (see Release 1.1), and they are updated
-  after the run. The IR checks' bad-input script missed its one-bump case
-  on the IR map's palette, fixed after the run and not yet run again in
-  full.
-- Skew over all registers is 48.6 ps at SS in rel11 against 55.6 ps. Each
+- Skew over all registers is 51.1 ps at SS in rel12 against 55.6 ps, a
+  margin of 4.5 ps (48.6 ps in rel11). It runs from the band's earliest
+  register (440.9 ps) to the latest register of u_tile2 (492.0 ps). Each
   tile spreads its own registers over 45.2 ps, so the margin is the tiles'
-  pin spread and where the band falls: the skew meets the limit only while
-  the tiles' mean lies between 14.4 ps before and 7.6 ps after the band's
-  at SS; rel11 has it 7.3 ps after. The branch trim balances the pins and
-  does not see the band. A trim with the band in its cost (cr5) gave the
-  same 48.2 ps on base1's route and is not in the flow.
+  pin spread (4.1 ps at SS in rel12) and where the band falls (tiles' mean
+  9.9 ps after the band's). The branch trim balances the pins and does not
+  see the band. A trim with the band in its cost (cr5) gave the same
+  48.2 ps on base1's route and is not in the flow.
+- The tile rows: at the final extraction of rel12 the near row's clock
+  pins lie 2.0 ps after the far row's at SS and 3.3 ps at FF, over the
+  3 ps that the closure round aimed at (rel11: -0.1 and +1.4 ps). The ECO
+  plans the trim on the routed wires before it reroutes the changed nets;
+  the reroute then put the pins 6 to 9 ps later than the trim reckoned
+  (255.9 to 257.6 ps at SS, against 262.1 to 266.2 ps) and not evenly. A
+  second measurement after the reroute is not in the flow.
 - Slew: two high-fanout crossbar nets (42 and 46 loads) read up to 325 ps
   at their far loads in cr1, and 304 ps in cr2, with drivers under 110 ps;
-  their routed resistance gives 2.8 times the estimated slew. rel11 met the
+  their routed resistance gives 2.8 times the estimated slew. rel12 met the
   limit, but nothing in the flow guards them: splitting them in the ECO
   (cr3) left the router with 453 markers, and a fanout limit at placement
   (cr4) met it by a scan of the load pins but cost 33.7 ps of setup after
@@ -255,18 +257,22 @@ record and the IR map's fix.
   extraction (a session script, not committed) read tile inputs up to
   734 ps on cr2's route, without far-row buffers, and up to 395 ps on
   cr1's, with them.
-- Sign-off averages power over the whole bench run (52.60 mW for the
-  cluster), which includes the loading of the links before the peak window
+- Sign-off averages power over the whole bench run (52.74 mW for the
+  cluster in rel12), which includes the loading of the links before the peak window
   (72.39 mW), so its IR figures are below the project's. The project's IR
   check (runs/ir.rst) covers the peak window at 1.25 times.
 - The project's check of bad inputs for the flat checks
   (`tests/run_flat_checks.sh`) runs the skew check on the real layout as its
   good case, so it reports that case as a miss whenever the skew misses (it
-  passed in rel11).
+  passed in rel11 and rel12).
 - In the peak workload the crossbar's token slot field never toggles and its
   tag field reaches 80% of the estimate, so the crossbar units stay at 92%
   (see Switching activity in the specification).
 - A data token whose tag names no context cannot occur at CONTEXTS 24,
   because tags 24 to 31 are configuration codes, so that case is not tested.
 - Routed results move between runs of the same steps (crt2 against crt3),
-  and between build machines.
+  and between build machines. rel12's cluster left rel11's at global route
+  on the same inputs and thread count, with placement and tree the same:
+  the router's via count differs first (140,649 against 140,494 vias), and
+  setup at global route was -49.0 ps against -50.1 ps. The tile came out
+  the same in both runs (netlist, extraction and views).
