@@ -11,6 +11,7 @@ include scripts/checks.mk
 include scripts/flat.mk
 include scripts/routed.mk
 include scripts/budget.mk
+include scripts/boundary.mk
 include scripts/ir.mk
 
 SIGNOFF_OUT := build/signoff-runs
@@ -89,7 +90,7 @@ signoff-cluster: $(CLUSTER_BUILD)/6_final.gds $(CLUSTER_BUILD)/1_synth.v $(TILE_
 .PHONY: check-scan-shift-final check-slvt-final
 signoff-checks: check-flat-timing check-clock-skew check-scan-cluster check-routed-tile check-routed-cluster \
 		check-fourstate check-flat-cases check-routed-cases check-scan-shift-final check-slvt-final handoff-checks \
-		check-activity check-ir check-ir-cases
+		check-activity check-ir check-ir-cases tile-boundary tile-boundary-cases
 
 check-scan-shift-final: $(TILE_BUILD)/6_final.odb
 	$(MAKE) check-scan-shift SCAN_ODB=$(TILE_BUILD)/6_final.odb
@@ -105,7 +106,7 @@ HANDOFF_CLUSTER := $(addprefix $(CLUSTER_BUILD)/,6_final.gds dfc_cluster.lef dfc
 
 handoff: $(HANDOFF_TILE) $(HANDOFF_CLUSTER)
 	mkdir -p $(HANDOFF)/dfc_tile $(HANDOFF)/dfc_cluster
-	for file in $(HANDOFF_TILE) $(TILE_SDC); do cp $$file $(HANDOFF)/dfc_tile/$$(basename $$file | sed 's/^6_final/dfc_tile/'); done
+	for file in $(HANDOFF_TILE) $(TILE_SDC) constraints/dfc_tile_boundary.tcl; do cp $$file $(HANDOFF)/dfc_tile/$$(basename $$file | sed 's/^6_final/dfc_tile/'); done
 	for file in $(HANDOFF_CLUSTER) $(CLUSTER_SDC); do cp $$file $(HANDOFF)/dfc_cluster/$$(basename $$file | sed 's/^6_final/dfc_cluster/'); done
 	$(MAKE) handoff-timing handoff-pins handoff-ir
 	ls -l $(HANDOFF)/dfc_tile $(HANDOFF)/dfc_cluster

@@ -21,7 +21,7 @@ modes = ["func"]
 input_ns = [-0.024, 0.741]
 output_ns = [-0.022, 0.650]
 driver = "BUFx2_ASAP7_75t_L"
-load_ff = 3.0
+load_ff = 45.0
 
 [[timing.port]]
 name = "*"
@@ -29,7 +29,7 @@ modes = ["shift"]
 input_ns = [-0.024, 0.741]
 output_ns = [-0.022, 0.650]
 driver = "BUFx2_ASAP7_75t_L"
-load_ff = 3.0
+load_ff = 45.0
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -7,7 +7,9 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-set sdc_file constraints/dfc_tile_func.sdc
+set boundary_sdc build/dfc_tile/boundary_eco.sdc
+set boundary_clock_driver 1
+source flow/dfc_tile/boundary.tcl
 set eco_spef build/dfc_tile/5_route.spef
 set eco_scan_ports {scan_en}
 set eco_hold_margin 3

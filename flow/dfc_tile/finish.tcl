@@ -22,7 +22,9 @@ write_spef build/dfc_tile/6_final.spef
 
 # constraints
 source flow/common/settings.tcl
-set sdc_file constraints/dfc_tile_func.sdc
+set boundary_sdc build/dfc_tile/boundary_finish.sdc
+set boundary_clock_driver 1
+source flow/dfc_tile/boundary.tcl
 source flow/common/read_constraints.tcl
 foreach corner $corners {
     read_spef -corner $corner build/dfc_tile/6_final.spef

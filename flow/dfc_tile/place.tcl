@@ -3,7 +3,9 @@ set corners {slow fast}
 source flow/common/platform.tcl
 read_db build/dfc_tile/2_floorplan.odb
 source flow/common/settings.tcl
-set sdc_file constraints/dfc_tile_func.sdc
+set boundary_sdc build/dfc_tile/boundary_place.sdc
+set boundary_clock_driver 1
+source flow/dfc_tile/boundary.tcl
 source flow/common/read_constraints.tcl
 set setup_uncertainty 35
 set hold_uncertainty 8

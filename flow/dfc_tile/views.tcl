@@ -32,22 +32,10 @@ foreach gate [get_cells -filter "ref_name=~ICG*"] {
     }
 }
 
-# constraints without a driver on clk
-# write_timing_model counts the clock port's driving cell into every arc, and
-# the cluster's tree drives the pin. The functional SDC is read with its
-# set_driving_cell narrowed to the data inputs.
-set file [open constraints/dfc_tile_func.sdc]
-set constraints [read $file]
-close $file
-set pattern {(set_driving_cell [^\n]*) \[all_inputs\]}
-set narrowed {\1 [delete_from_list [all_inputs] [get_ports clk]]}
-if {[regsub -all $pattern $constraints $narrowed constraints] != 1} {
-    error "constraints/dfc_tile_func.sdc: expected one set_driving_cell on all inputs"
-}
-set sdc_file $view_dir/views_$corner.sdc
-set file [open $sdc_file w]
-puts -nonewline $file $constraints
-close $file
+# constraints at the boundary budgets, without a driver on clk
+set boundary_sdc $view_dir/views_$corner.sdc
+set boundary_clock_driver 0
+source flow/dfc_tile/boundary.tcl
 set ::clock_tree_built 1
 source flow/common/read_constraints.tcl
 set_propagated_clock [all_clocks]
@@ -58,6 +46,38 @@ set file [open $view_dir/dfc_tile_$corner.insertion w]
 puts $file [format %.1f $insertion]
 close $file
 write_timing_model -library_name dfc_tile_$corner $view_dir/dfc_tile_$corner.lib
+
+# pin limits
+# write_timing_model writes no design rules, so the boundary budgets are added
+# to the model as max_transition on each input and max_capacitance on each
+# output (ps and fF, the model's units).
+set lib_file $view_dir/dfc_tile_$corner.lib
+set file [open $lib_file]
+set model [read $file]
+close $file
+foreach {group direction ports budget} $tile_boundary {
+    set limit [dict get {input max_transition output max_capacitance} $direction]
+    foreach port [get_ports $ports] {
+        set key "pin(\"[get_full_name $port]\") \{\n"
+        set at [string first $key $model]
+        if {$at < 0 || [string first $key $model [expr {$at + 1}]] >= 0} {
+            error "$lib_file: expected one pin group for [get_full_name $port]"
+        }
+        set line_start [expr {$at + [string length $key]}]
+        set line_end [string first "\n" $model $line_start]
+        if {[string trim [string range $model $line_start $line_end]] ne "direction : $direction;"} {
+            error "$lib_file: [get_full_name $port] does not begin with its direction"
+        }
+        set model [string replace $model $line_end $line_end "\n      $limit : $budget;\n"]
+    }
+}
+set note "write_timing_model of OpenROAD; pin limits from constraints/dfc_tile_boundary.tcl added by flow/dfc_tile/views.tcl"
+if {[regsub {\n  comment\s*: "";} $model "\n  comment : \"$note\";" model] != 1} {
+    error "$lib_file: no empty comment to fill"
+}
+set file [open $lib_file w]
+puts -nonewline $file $model
+close $file
 
 # abstract
 # The obstructions cover the whole outline on every layer, so that the abstract
