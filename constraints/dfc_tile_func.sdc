@@ -13,17 +13,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # boundary
-# The output loads are the cluster's budgets. Sign-off needs a driving cell on
-# every input, and OpenSTA then ignores an input transition, so the flow and
-# the views put the input transition budgets in place of this driving cell on
-# the data inputs (flow/dfc_tile/boundary.tcl).
-source constraints/dfc_tile_boundary.tcl
+# The output load is the cluster's budget (constraints/dfc_tile_boundary.tcl).
+# Sign-off needs a driving cell on every input, and OpenSTA then ignores an
+# input transition, so the flow and the views put the input transition
+# budgets in place of this driving cell on the data inputs.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-foreach {group direction ports budget} $tile_boundary {
-    if {$direction eq "output"} {
-        set_load $budget [get_ports $ports]
-    }
-}
+set_load 45 [all_outputs]
 
 # port budgets
 # Derived from the cluster's routed timing (run crt4) with a 20 ps margin: a

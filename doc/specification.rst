@@ -724,6 +724,85 @@ of scan_clk through such a gate. No tile register then has a rising clock
 arrival, and the shift session fails. Until shift is measured, it keeps the
 functional pair.
 
+Tile boundary
+-------------
+
+The tile is closed at electrical budgets for its pins that the cluster must
+keep. Each input gets the largest transition that the cluster may deliver,
+and each output the largest load, wire and pins, that the cluster may hang on
+it. The budgets hold at SS and are given in
+``constraints/dfc_tile_boundary.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Budget at SS
+     - Measured worst, release 1.1 (rel12)
+   * - Token in
+     - ``tok_in_valid``, ``tok_in_data``
+     - 250 ps
+     - 177.2 ps
+   * - Credit
+     - ``tok_out_credit``
+     - 250 ps
+     - 91.1 ps
+   * - Configuration
+     - ``cfg_valid``, ``cfg_kind``, ``cfg_index``, ``cfg_data``
+     - 250 ps
+     - 350.3 ps, 50 pins over
+   * - Reset
+     - ``rst_n``
+     - 250 ps
+     - 129.6 ps
+   * - Scan in
+     - ``scan_en``, ``scan_in``
+     - 250 ps
+     - 208.9 ps
+   * - Token out
+     - ``tok_out_valid``, ``tok_out_data``
+     - 45 fF
+     - 36.2 fF
+   * - Scan out
+     - ``scan_out``
+     - 45 fF
+     - 31.6 fF
+
+The measured figures are those of ``make tile-boundary`` on the final
+extraction of rel12, the worst over both modes and all eight instances.
+Before the budgets the configuration inputs were not judged at all. They are
+broadcast from the band to every tile, and in rel12 a BUFx2 or BUFx3 of the
+placement repair drove each bit to several tiles. The worst pin,
+``u_tile3/cfg_valid``, read 350.3 ps, above the 320 ps slew limit.
+
+The input figure is 70 ps below the 320 ps limit. Every data input meets a
+buffer at its pin inside the tile, and the margin covers the wire from the
+pin to that buffer and the spread between the corners of one run. With
+250 ps on every input and 45 fF on every output, rel12's routed tile kept
+positive setup slack on every port path at SS (credit the worst at +21.0 ps)
+and no pin over the slew limit. The output figure is 24% above the worst
+load measured. In the cluster the paths into the tile pins had at least
+99 ps of setup slack at SS in rel12, so the larger setup constraints of a
+model written at 250 ps cost the cluster nothing.
+
+The outputs are loaded at the budget in both tile SDCs. Sign-off requires a
+driving cell on every input, and OpenSTA then ignores
+``set_input_transition`` and a load on an input port, so the committed SDCs
+keep the BUFx2 driver of the earlier budgets. The flow's sessions of the tile
+(``flow/dfc_tile/boundary.tcl``) replace it on the data inputs by the
+transition budgets, with 5 ps for hold, so that placement, the tree, the route
+and the ECO repair at the budgets. The views are written the same way, so
+their setup and hold constraints are those of an input at the budget.
+
+``write_timing_model`` writes no pin limits. The views script adds each
+budget to every view, early and routed, at SS, TT and FF, as
+``max_transition`` on each input pin and ``max_capacitance`` on each output
+pin, and fills the library's comment with where the limits came from. The
+cluster's placement repair, tree repair and ECO then treat a tile pin over
+its budget as a slew or capacitance violation, and sign-off's electrical
+check judges the tile pins of the cluster against them.
+
 Hold and threshold voltage
 --------------------------
 

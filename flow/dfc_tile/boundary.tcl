@@ -8,6 +8,22 @@
 
 source constraints/dfc_tile_boundary.tcl
 
+# output loads
+# ORFS reads the SDCs from its own folder, so they carry the load as a figure.
+foreach sdc {constraints/dfc_tile_func.sdc constraints/dfc_tile_shift.sdc} {
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    if {![regexp {\nset_load ([0-9.]+) \[all_outputs\]\n} $text -> load]} {
+        error "$sdc: expected one set_load on all outputs"
+    }
+    foreach {group direction ports budget} $tile_boundary {
+        if {$direction eq "output" && $load != $budget} {
+            error "$sdc: load $load on the outputs, against the $group budget of $budget fF"
+        }
+    }
+}
+
 set file [open constraints/dfc_tile_func.sdc]
 set constraints [read $file]
 close $file

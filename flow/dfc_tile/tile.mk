@@ -4,8 +4,10 @@ TILE_RTL := $(sort $(wildcard rtl/dfc_tile*.v)) rtl/dfc_clock_gate.v
 TILE_SDC := constraints/dfc_tile_func.sdc constraints/dfc_tile_shift.sdc
 TILE_SIG := $(TILE_BUILD)/.sig
 
-# The flow reads only the functional constraints. The shift mode is checked in sign-off.
-TILE_FLOW_SDC := constraints/dfc_tile_func.sdc constraints/dfc_tile_boundary.tcl flow/dfc_tile/boundary.tcl
+# The flow times the functional constraints only, and reads the shift SDC for
+# its output load. The shift mode is checked in sign-off.
+TILE_FLOW_SDC := constraints/dfc_tile_func.sdc constraints/dfc_tile_shift.sdc constraints/dfc_tile_boundary.tcl \
+	flow/dfc_tile/boundary.tcl
 TILE_COMMON := flow/common/platform.tcl flow/common/settings.tcl
 TILE_VARIANT ?= base
 TILE_CONTEXTS ?= 24
