@@ -786,7 +786,8 @@ load measured. In the cluster the paths into the tile pins had at least
 99 ps of setup slack at SS in rel12, so the larger setup constraints of a
 model written at 250 ps cost the cluster nothing.
 
-The outputs are loaded at the budget in both tile SDCs. Sign-off requires a
+The outputs are loaded at the budget in both tile SDCs, as a figure that the
+flow checks against the budget file. Sign-off requires a
 driving cell on every input, and OpenSTA then ignores
 ``set_input_transition`` and a load on an input port, so the committed SDCs
 keep the BUFx2 driver of the earlier budgets. The flow's sessions of the tile

@@ -1,0 +1,229 @@
+Tile boundary round
+===================
+
+Release 1.1 closed the tile with a BUFx2 and no wire on each data input and
+3 fF on each output, while the cluster reaches the far row's pins over more
+than 100 um of wire. Its tile views carried no pin limits, so the cluster's
+sign-off did not judge the slew at the tile inputs. This round measures the
+boundary, sets budgets for it (Tile boundary in the specification), closes
+the tile at them and puts them into the views as pin limits.
+
+Measurement on release 1.1
+--------------------------
+
+``make tile-boundary`` reads the cluster's final database and extraction
+with the tile's Liberty view of the same corner, one corner and mode a
+session (``scripts/tile_boundary.tcl``), and summarizes the worst over both
+modes and all eight instances (``scripts/tile_boundary_summary.py``). On
+rel12's build at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Least
+     - Worst
+     - Near row
+     - Far row
+     - Worst pin, driver
+   * - Token in
+     - 392
+     - 0.0 ps
+     - 177.2 ps
+     - 177.2 ps
+     - 57.3 ps
+     - ``u_tile0/tok_in_data[18]``, INVx1 ``_15365_``
+   * - Credit
+     - 8
+     - 29.2 ps
+     - 91.1 ps
+     - 91.1 ps
+     - 51.8 ps
+     - ``u_tile3/tok_out_credit``, BUFx2 ``place2054``
+   * - Configuration
+     - 312
+     - 17.0 ps
+     - 350.3 ps
+     - 350.3 ps
+     - 250.2 ps
+     - ``u_tile3/cfg_valid``, BUFx2 ``place2035``
+   * - Reset
+     - 8
+     - 45.9 ps
+     - 129.6 ps
+     - 129.6 ps
+     - 84.9 ps
+     - ``u_tile2/rst_n``, BUFx2 ``place1943``
+   * - Scan in
+     - 40
+     - 15.0 ps
+     - 208.9 ps
+     - 200.2 ps
+     - 208.9 ps
+     - ``u_tile4/scan_en``, BUFx4f ``far_row_buf2577``
+   * - Token out
+     - 392
+     - 0.9 fF
+     - 36.2 fF
+     - 14.6 fF
+     - 36.2 fF
+     - ``u_tile6/tok_out_data[36]``
+   * - Scan out
+     - 32
+     - 2.9 fF
+     - 31.6 fF
+     - 24.9 fF
+     - 31.6 fF
+     - ``u_tile7/scan_out[1]``
+
+At FF the worst input was 260.7 ps (``u_tile3/cfg_valid``) and the worst
+load 36.3 fF. The token inputs that read 0.0 ps are tied. The clock pins,
+which have no budget, read 17.5 to 26.5 ps.
+
+Fifty configuration pins were over 250 ps at SS, 25 of them on ``u_tile0``,
+17 on ``u_tile1``, 7 on ``u_tile3`` and one on ``u_tile4``. The configuration
+bits are broadcast from the band to all eight tiles. Placement repair split
+each bit into a few BUFx2 or BUFx3 branches, and one branch served up to
+three near-row tiles, so nothing but the missing limit let these pins pass.
+The far-row buffers kept the far row's inputs at 250.2 ps and below.
+
+Budgets
+-------
+
+Each input gets 250 ps at SS and each output 45 fF, and the figures are kept
+in ``constraints/dfc_tile_boundary.tcl``. rel12's routed tile was timed at
+these conditions, with its own extraction and the data inputs' driving cell
+replaced by the transition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition at SS
+     - Token in
+     - Credit
+     - Configuration
+     - Reset
+     - Scan in
+     - Token out
+     - Scan out
+   * - BUFx2, 3 fF (as signed off)
+     - 72.2
+     - 55.9
+     - 57.9
+     - 106.1
+     - 77.4
+     - 275.6
+     - 221.3
+   * - 250 ps, 45 fF
+     - 36.1
+     - 21.0
+     - 24.2
+     - 72.1
+     - 42.2
+     - 164.2
+     - 112.2
+   * - 300 ps, 45 fF
+     - 30.7
+     - 15.7
+     - 18.8
+     - 66.8
+     - 36.9
+     - 164.2
+     - 112.2
+
+The figures are the worst setup slack in ps of the paths from or to each
+group. The tile's worst path stayed an internal one at +4.3 ps. At 60 fF the
+output buffers left 53 pins over the slew limit, and at 45 fF none (worst
+292.9 ps at ``output2005/Y`` in sign-off's electrical check).
+
+How the budgets reach the tile
+------------------------------
+
+The first SDC put ``set_input_transition`` in place of the driving cell.
+Sign-off's ``sdc`` check, run on rel12's build with that SDC, failed with
+``driver/func: ... no set_driving_cell for both edges, min and max``, and
+still did with the ``driver`` key removed from the tile's port entry. With
+both a driving cell and a transition, OpenSTA uses the driving cell, and a
+``set_load`` on an input port (plain, ``-pin_load`` or ``-wire_load``, 30 to
+60 fF) left the port slews at 6.8 to 15.7 ps. A weaker driving cell with a
+slow input edge gives no single figure either, since its output follows the
+pin's own load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driving cell
+     - Its input edge
+     - Port slews at SS
+   * - BUFx2
+     - 500 ps
+     - 25.5 to 32.6 ps
+   * - INVx1
+     - 500 ps
+     - 69.4 to 110.3 ps
+   * - INVxp33
+     - 500 ps
+     - 77.5 to 170.2 ps
+
+The committed SDCs therefore keep the BUFx2 driver and carry the output
+budget as ``set_load 45``. The tile's flow sessions and the views write a
+run-time copy (``flow/dfc_tile/boundary.tcl``) in which the data inputs get
+the transition budgets, 250 ps late and 5 ps early, and the copy's loads are
+checked against the budget file. A copy of the shift SDC with a 40 fF load
+stopped that step with ``load 40 on the outputs, against the token_out
+budget of 45 fF``. ORFS's synthesis reads the SDC from its own folder, so a
+first version that sourced the budget file stopped run w7 at synthesis.
+
+Sign-off thus times the tile with the BUFx2 driver. The tile is placed,
+repaired and routed at the budgets, and the views are written at them.
+
+Pin limits in the views
+-----------------------
+
+The views script adds ``max_transition`` to each of the 95 data inputs and
+``max_capacitance`` to each of the 53 outputs of every view. The cluster of
+rel12, timed with a slow view written this way from rel12's tile, gave 50
+slew violations, the same 50 configuration pins as the measurement, so the
+cluster's sign-off now judges the tile pins. Written into the early slow
+view of run w7:
+
+.. code-block:: text
+
+   library (dfc_tile_slow) {
+     comment : "write_timing_model of OpenROAD; pin limits from constraints/dfc_tile_boundary.tcl added by flow/dfc_tile/views.tcl";
+   ...
+       pin("tok_in_valid") {
+         direction : input;
+         max_transition : 250;
+         capacitance : 1.1909;
+       pin("tok_out_credit") {
+         direction : input;
+         max_transition : 250;
+         capacitance : 1.7150;
+       pin("cfg_kind") {
+         direction : input;
+         max_transition : 250;
+         capacitance : 1.5893;
+       pin("rst_n") {
+         direction : input;
+         max_transition : 250;
+         capacitance : 1.8420;
+       pin("scan_in[0]") {
+         direction : input;
+         max_transition : 250;
+         capacitance : 1.6401;
+       pin("tok_out_valid") {
+         direction : output;
+         max_capacitance : 45;
+         capacitance : 0.0000;
+       pin("scan_out[0]") {
+         direction : output;
+         max_capacitance : 45;
+         capacitance : 0.0000;
+
+The setup constraints of the inputs grow with the 250 ps edge
+(``cfg_kind``'s rising setup from -10.1 to 13.3 ps in rel12's slow view,
+and its hold from 47.9 to 52.6 ps with the 5 ps early edge). In rel12 the cluster's paths into the tile pins had at least 99.2 ps
+of setup slack at SS (scan in; token in 448.4, credit 528.0, configuration
+386.4, reset 291.0 ps), and those out of the tile at least 197.5 ps.
