@@ -121,4 +121,9 @@ route-images: $(TILE_BUILD)/6_final.gds $(CLUSTER_BUILD)/6_final.gds
 	klayout -zz -r flow/common/gds_image.py -rd gds=$(CLUSTER_BUILD)/6_final.gds -rd blocks=dfc_tile \
 		-rd image=$(abspath runs/dfc_cluster_route.png) -rd width=640 -rd wiring="M2 M3 M4 M5 M6 M7" -rd grid="M8 M9"
 
+# stage products of two builds compared by content, and the first that differs
+.PHONY: compare-builds
+compare-builds:
+	bash scripts/compare_builds.sh $(BUILD_A) $(BUILD_B) build/compare
+
 include scripts/signature.mk

@@ -227,3 +227,55 @@ The setup constraints of the inputs grow with the 250 ps edge
 and its hold from 47.9 to 52.6 ps with the 5 ps early edge). In rel12 the cluster's paths into the tile pins had at least 99.2 ps
 of setup slack at SS (scan in; token in 448.4, credit 528.0, configuration
 386.4, reset 291.0 ps), and those out of the tile at least 197.5 ps.
+
+Repeatability
+-------------
+
+rel11 and rel12 built the cluster from the same flow scripts up to the route
+stage, with the same thread counts, and their logs agreed up to global
+route. ``make compare-builds`` dumps each stage's database by content
+(``scripts/db_dump.tcl``: the DEF and sorted lists of the instances, the
+connectivity, the route guides, the preferred access points and the grid)
+and names the first stage that differs. On rel11's and rel12's builds every
+product up to the band tree (4_1_band) is the same, and so is the tile's
+final database. The first product that differs is the second tree session
+(4_cts), in exactly two instances of its 18,482:
+
+.. code-block:: text
+
+   DIFF  dfc_cluster/4_cts/design.def 9ad13d433c231f71 8379726d6a20d7d7 4 lines
+   rel11 - delaybuf_32_core_clk BUFx12f_ASAP7_75t_L + SOURCE TIMING + PLACED ( 119502 13500 ) N ;
+   rel11 - delaybuf_33_core_clk BUFx12f_ASAP7_75t_L + SOURCE TIMING + PLACED ( 119340 13230 ) S ;
+   rel12 - delaybuf_32_core_clk BUFx12f_ASAP7_75t_L + SOURCE TIMING + PLACED ( 119502 13500 ) FN ;
+   rel12 - delaybuf_33_core_clk BUFx12f_ASAP7_75t_L + SOURCE TIMING + PLACED ( 119340 13230 ) FS ;
+
+Both logs report ``Mirrored 6239 instances`` and the same wire length, so
+the logs could not show it. The two buffers sit in the middle of a diagonal
+chain of the tile branch's delay buffers, one row and 162 nm apart, and
+after detailed placement the nets between them have exactly the same
+half-perimeter (1,132 nm). Mirroring either buffer gains the same length,
+and once one is mirrored the other gains nothing, so ``optimize_mirroring``
+mirrors whichever it visits first. It orders the nets by half-perimeter
+alone, starting from a map keyed by the nets' addresses, so equal nets are
+visited in heap order. OpenROAD's pull request "dpl: make optimize_mirroring
+deterministic" adds a tie-break on the net id; the installed 26Q2 build
+does not have it.
+
+The cause was shown on one input. ``detailed_placement`` and
+``optimize_mirroring`` on rel11's 4_cts.odb gave rel12's orientations at 1,
+4 and 8 threads, with address randomization on and off, and rel11's
+orientations with ``GLIBC_TUNABLES=glibc.malloc.mmap_threshold=16384``,
+every other instance unchanged. The route stage's pin access and global
+route, run twice from rel12's 4_cts.odb and once from rel11's, gave each
+build's route guides byte for byte (140,649 and 140,494 vias). Four reruns
+of the tree stage from 4_1_band, at 4 and at 1 thread, all gave rel11's
+product; the flip was not seen between two runs on one machine. The tree
+stage was not rerun at 8 threads.
+
+The flow pins every thread count, takes no order from a hash or the clock,
+and reads one file from outside the checkout (sign-off's ``sdc.tcl``, older
+than both runs). The cause lies in the tool, and the flow only supplies the
+exact tie through the evenly spaced delay buffers. ``optimize_mirroring``
+runs in the tree stage and in the route stage, so the products from the
+tree on can differ between runs of the same inputs until the tool is
+updated.
