@@ -30,8 +30,12 @@ puts "tied clock gates: [expr {[llength $tied_enables] / 2}]"
 # The tree is routed on M4 to M6, so it is estimated on M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M6 -clock M4-M6
+# The tree's nets keep the default rule. With the tree builder's double
+# spacing, global route's overflow iterations in run w7 sent the top nets of
+# the two largest gated banks (clk_w, clk_x) round the tile, up to 3.5 times
+# their span, and one of them reached its registers 56 ps late.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # The port delays count from the mean clock arrival once the tree is built,
