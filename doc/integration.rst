@@ -347,6 +347,11 @@ The Makefile builds every view from a clean checkout.
      - yes
      - yes
 
+The tile's Liberty views carry its boundary budgets as pin limits
+(``max_transition`` of 250 ps on each input, ``max_capacitance`` of 45 fF on
+each output), and the budget file ``dfc_tile_boundary.tcl`` is delivered
+beside the tile's SDCs (Tile boundary in the specification).
+
 The delivery also contains the pin order, the peak workload with its
 activity, and the IR result of each rail with the location of its worst drop
 (``build/handoff/ir/``: the report, the drop map and the toggle rates).

@@ -8,6 +8,55 @@ set boundary_clock_driver 1
 source flow/dfc_tile/boundary.tcl
 source flow/common/read_constraints.tcl
 
+# clock gate cloning
+# A gate over 48 registers takes three buffer levels under it, and the tree
+# builder then pads every other gate to that depth, so the tile's insertion
+# follows its largest banks (206 to 212 ps at SS in runs w7 and w8, against
+# 200 ps). Each such gate gets clones with the same CLK, ENA and SE, and its
+# registers are split among them in strips by x, so that no gate drives more
+# than 48 registers.
+set block [ord::get_db_block]
+set clones 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getInst] ne $gate && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+            lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+        }
+    }
+    set count [llength $sinks]
+    if {$count <= 48} continue
+    set parts [expr {($count + 47) / 48}]
+    set share [expr {($count + $parts - 1) / $parts}]
+    set sinks [lsort -integer -index 1 $sinks]
+    for {set part 1} {$part < $parts} {incr part} {
+        set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$part"]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_clone$part"]
+        [$clone findITerm GCLK] connect $net
+        set x 0
+        set y 0
+        set moved [lrange $sinks [expr {$part * $share}] [expr {min($count, ($part + 1) * $share) - 1}]]
+        foreach sink $moved {
+            lassign $sink iterm sink_x sink_y
+            $iterm disconnect
+            $iterm connect $net
+            incr x $sink_x
+            incr y $sink_y
+        }
+        $clone setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+}
+global_connect
+detailed_placement
+puts "clock gate clones: $clones"
+
 # tied clock gates
 # OpenSTA passes only the falling edge through an ICG whose ENA is tied high,
 # and a generated clock on its GCLK then misses the tree above the gate. The
