@@ -279,3 +279,79 @@ exact tie through the evenly spaced delay buffers. ``optimize_mirroring``
 runs in the tree stage and in the route stage, so the products from the
 tree on can differ between runs of the same inputs until the tool is
 updated.
+
+Tile at the budgets (runs w7 to w9)
+-----------------------------------
+
+Run w7 is ``make signoff`` from a fresh clone of b504cb8, which carries the
+budgets. Its tile gave every sign-off check but ``record`` (power 5.877 mW
+against the recorded 5.665), with setup +3.2 ps and hold +5.4 ps. It broke
+the tile's clock in two ways that sign-off does not judge.
+
+The routed slow view gave an insertion of 206.2 ps, over the 200 ps budget
+(rel12: 198.6 ps). The tree had padded nearly all 96 frame-store gates with
+two delay buffers, where rel12's tree had left about 40 of them with one, so
+the 3,072 frame-store registers, two thirds of the tile's, arrived about
+15 ps later. The tree's depth is set by the five banks over 48 registers
+(``clk_present``, ``clk_x``, ``clk_port``, ``clk_t``, ``clk_w``), which take
+three buffer levels under their gate, and the tree builder pads the
+two-level gates towards them.
+
+The registers also spread over 76.0 ps (192.7 to 268.7 ps at SS), against
+49.5 ps in rel12. Global route's overflow iterations had sent the top nets
+of two gated banks round the tile: the guides of ``clknet_0_clk_w`` and
+``clknet_0_clk_x`` were 243 and 194 um long over spans of 69 and 73 um, and
+the router followed along the south edge. One branch of ``clk_w`` reached its
+buffer with a 167.6 ps edge after 55.8 ps of wire. These were nets with the
+tree builder's double-spacing rule. Global route from the same tree
+database without the rule had no such detour, and its overflow iterations
+fell from more than 20 to 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Insertion, slow view
+     - Register arrivals at SS
+     - Detailed route
+     - Setup, hold after the ECO
+   * - rel12
+     - flow's tree, clock rule
+     - 198.6 ps
+     - 195.4 to 244.9 ps
+     - 2 h 5 min
+     - +4.3, +6.4 ps (sign-off)
+   * - w7
+     - flow's tree, clock rule
+     - 206.2 ps
+     - 192.7 to 268.7 ps
+     - 1 h 44 min
+     - +3.3, +5.5 ps
+   * - w8
+     - no clock rule
+     - 212.4 ps
+     - 201.2 to 251.0 ps
+     - 9 min
+     - +6.0, +6.6 ps
+   * - w9
+     - no clock rule, large gates cloned
+     - 191.3 ps
+     - 180.7 to 229.7 ps
+     - 11 min
+     - +7.2, +4.7 ps
+
+w8 and w9 were built from w7's placement with the later tree stage. Without
+the rule the clock nets are extracted at the minimum spacing, and w8's
+insertion rose by 6.2 ps. Three changes to the tree itself were first tried
+in a tree session on w7's placement, with estimated wires and the view's
+constraints: the flow's tree gave 208.9 ps with registers spread over
+43.2 ps, a delay buffer derate of 0 gave the same, and the tree without
+the gated branches' insertion delay gave 182.7 ps but spread the registers
+over 110.1 ps. Cloning the gates of the five large banks (seven clones at
+40 registers a gate) gave 186.7 ps over 32.1 ps with 10 delay buffers
+instead of 18, and the flow now clones every gate over 48 registers
+(five clones). The clones take the gate's CLK, ENA and SE, and the
+registers are split in strips by x. In w9 the tree builder inserted 12 delay
+buffers, and the tile's detailed route took 11 minutes to no marker, from
+1 h 44 min in w7.
