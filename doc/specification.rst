@@ -450,7 +450,13 @@ the muxed clock, and the synchronized reset is held inactive in test mode.
 Each tile retimes its reset with one register. The reset sequence, its
 minimum length and its effect are given in the interface specification.
 
-The clock insertion delay of the tile is budgeted at 200 ps at SS. The
+The clock insertion delay of the tile is budgeted at 200 ps at SS. Before
+the tree is built, the tile's flow clones each clock gate that drives more
+than 48 registers (five gates, five clones) and splits its registers among
+the copies, so that no gate needs more than two buffer levels under it. In
+run w9 the insertion was 191.3 ps with the registers spread over 49.1 ps,
+against 206.2 ps without clones in run w7. The tree's nets keep the default
+routing rule (Tile boundary round, in the run records). The
 cluster tree delays the clocks of the band registers to match the tile
 registers, so that the paths between tile and band see little skew at both
 corners. Over all registers of the cluster the skew is 60.2 ps at SS and

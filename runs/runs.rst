@@ -394,3 +394,36 @@ The commit is the one whose files the run used.
      - 1,968
      - 3d06c67
      - Release 1.1's run
+   * - w7 (tile)
+     - dfc_tile
+     - ``make signoff`` from a fresh clone, tile at the boundary budgets: all sign-off checks but ``record`` (power 5.877 mW); insertion 206.2 ps; clock detours, registers over 76.0 ps
+     - +3.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,998
+     - b504cb8
+     - runs/boundary.rst
+   * - w8 (tile)
+     - dfc_tile
+     - w7's placement, tree without the clock rule: all sign-off checks but ``record`` (power 5.815 mW); insertion 212.4 ps; detailed route 9 min
+     - +6.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 3,958
+     - 361d8b0
+     - runs/boundary.rst
+   * - w9 (tile)
+     - dfc_tile
+     - w7's placement, large clock gates cloned: SIGNOFF PASS, 27 passed; insertion 191.3 ps, registers over 49.1 ps
+     - +7.2
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 3,945
+     - e8d4089
+     - runs/boundary.rst

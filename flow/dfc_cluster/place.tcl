@@ -22,6 +22,31 @@ repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
 # global placement
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1
+
+# tie cells at the tile pins
+# A tie cell's net carries no edge, but the timer still gives its tile pin a
+# slew from the wire. In run w7 global placement pulled three far-row tie
+# cells into the band, and u_tile4/tok_in_data[39] read 268.5 ps over 110 um,
+# above the pin's 250 ps limit, where no repair can act. Each tie cell that
+# drives a tile pin is put just below that pin.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved_ties 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+        if {[[$output getMTerm] getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+        foreach iterm [[$output getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq "dfc_tile"} {
+                set pin [$iterm getBBox]
+                $inst setLocation [$pin xMin] [expr {[$pin yMin] - 2 * $row_height}]
+                incr moved_ties
+                break
+            }
+        }
+    }
+}
+puts "tie cells at tile pins: $moved_ties"
 write_db build/dfc_cluster/3_1_global_place.odb
 
 # scan chains

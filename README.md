@@ -18,6 +18,17 @@ with one reasoned change after it (the crossbar input's buffer, so that no
 clock-gate enable depends on an arbiter's grant). The closure rounds are in
 `runs/closure.rst`.
 
+After release 1.1 the tile is closed at electrical budgets for its pins
+(Tile boundary in the specification): at most 250 ps of input transition and
+45 fF of output load at SS. The tile's views carry them as pin limits, so the
+cluster's repair and sign-off now judge the tile pins, which in release 1.1
+read up to 350.3 ps on 50 configuration inputs. To keep the tile's clock
+insertion within its 200 ps budget at these conditions, the tile's flow clones
+the clock gates of its largest banks, and its tree is routed without the
+double-spacing rule. The tile built this way gives SIGNOFF PASS (run w9).
+Release 1.2, one clean `make signoff` of these changes, has not been built
+yet (see Tile boundary below).
+
 ![Routed cluster](runs/dfc_cluster_route.png)
 
 Routed `dfc_cluster` (run rel12). The eight tiles are the blue blocks and the
@@ -42,7 +53,9 @@ wiring, and the placed pictures are beside it.
 | Cluster hold, signoff | met | +4.8 ps, met at every corner and mode (rel11: +5.3 ps) | rel12, 3d06c67 |
 | Slew at SS, signoff | at most 320 ps | met at both levels, cluster worst 304.3 ps (release 1.0: cluster 3 pins over, worst 339.8 ps) | rel12, 3d06c67 |
 | Flat timing, both levels' netlists and SPEF | met | setup +4.4 ps at SS; hold +15.1 ps at SS, +9.5 ps at TT, +4.8 ps at FF; shift mode met (rel11: hold +17.9, +11.6, +5.3 ps) | `scripts/flat_timing.tcl`, rel12 |
-| Tile clock insertion delay at SS | 200 ps (budget) | 198.6 ps (slow view), 195.1 to 196.6 ps in the flat check | r1; flat check in rel12 |
+| Tile clock insertion delay at SS | 200 ps (budget) | 198.6 ps (slow view), 195.1 to 196.6 ps in the flat check; 191.3 ps with the cloned gates (206.2 ps without, run w7) | r1; flat check in rel12; w9 |
+| Slew at the tile inputs in the cluster, SS | 250 ps (budget) | 350.3 ps, 50 configuration pins over, not judged in release 1.1 | `make tile-boundary` on rel12 |
+| Load on the tile outputs in the cluster | 45 fF (budget) | 36.2 fF | `make tile-boundary` on rel12 |
 | Skew over all registers of the cluster | 5% of the period (55.6 ps) | 51.1 ps at SS, 44.8 ps at FF; tiles 9.9 ps after the band at SS, 16.4 ps at FF; near row's tile pins 2.0 ps after the far row's at SS, 3.3 ps at FF (rel11: 48.6 and 42.0 ps; release 1.0: 60.2 ps at SS) | `scripts/clock_skew.tcl`, rel12 |
 | Router markers | none | none at both levels, after the route and after each ECO | rel12 |
 | DRC and LVS, tile | clean | pass | signoff, rel12 |
@@ -118,6 +131,8 @@ Other targets:
 | `make signoff` | every level to GDS, `signoff run` on both levels, the project's checks on the final layout, the hand-off views, and a summary of the verdicts |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make tile-eco`, `make cluster-eco` | the ECO stage on the routed database: extraction, then setup, hold and slew repair with only the changed nets routed again (part of the flow, before the GDS); in the cluster a planning step first sizes the tile branch's row buffers and the slow drivers on the extracted wires |
+| `make tile-boundary` | slew at every tile input and load on every tile output of the routed cluster at SS and FF in both modes, against the budgets, in `build/boundary/` |
+| `make compare-builds BUILD_A=... BUILD_B=...` | the cluster's stage databases of two builds compared by content, and the first stage that differs |
 | `make cluster-far-row` | placement estimate against extraction for the far-row nets and their row-channel buffers, in `build/dfc_cluster/far_row_nets.txt` |
 | `make route-images` | the routed pictures in `runs/`, from each level's GDS |
 | `make ir-results`, `make ir-image` | gate-level activity of the peak workload on both final netlists, each level's power and static drop with the tiles inside the cluster fed at the bumps, the report in `build/ir/`, and the drop map in `runs/` (about 28 minutes, see runs/ir.rst) |
@@ -252,11 +267,25 @@ rel11's `build/` with `--record`, and the map's fix (c3cf04c).
   (cr3) left the router with 453 markers, and a fanout limit at placement
   (cr4) met it by a scan of the load pins but cost 33.7 ps of setup after
   the tree, recovered at global route; cr4 was not signed off.
-- The tiles' input pins carry no slew limit in the tile's Liberty views, so
-  sign-off does not judge them. A scan of every load pin on the final
-  extraction (a session script, not committed) read tile inputs up to
-  734 ps on cr2's route, without far-row buffers, and up to 395 ps on
-  cr1's, with them.
+- Tile boundary: release 1.2 has not been built. The budgets, the pin
+  limits, the cloned clock gates and the tree without the clock rule are
+  committed, and the tile built with them gives SIGNOFF PASS (w9), but the
+  cluster has only been built around w7's tile (see Tile boundary), and
+  no clean `make signoff` of the current commit has run. The hand-off
+  timing reports in `runs/timing_reports.rst` are still run r1's.
+- Tool: sign-off's `sdc` check requires a driving cell on every tile input
+  for both edges, and OpenSTA then ignores `set_input_transition`, so the
+  committed tile SDCs keep the BUFx2 driver and sign-off times the tile with
+  it, not at the 250 ps budget. The flow's sessions and the views apply the
+  budget instead, and the flat timing check times the tile inside the
+  cluster with the slews that the cluster really delivers. No sign-off check
+  fails on this, so it has no pending row.
+- The tile's static drop at sign-off rose from 1.77 mV in rel12 to 3.83 mV
+  (0.547%) in w7 to w9, against 4.2 mV (0.6%). The worst node moved to the
+  south-east corner, at the output buffers (`output2033`), whose vias to
+  M6 carry twice rel12's current. These buffers now drive the 45 fF budget
+  that the SDC hangs on each output, and sign-off counts that switching
+  current in the tile.
 - Sign-off averages power over the whole bench run (52.74 mW for the
   cluster in rel12), which includes the loading of the links before the peak window
   (72.39 mW), so its IR figures are below the project's. The project's IR
@@ -271,8 +300,15 @@ rel11's `build/` with `--record`, and the map's fix (c3cf04c).
 - A data token whose tag names no context cannot occur at CONTEXTS 24,
   because tags 24 to 31 are configuration codes, so that case is not tested.
 - Routed results move between runs of the same steps (crt2 against crt3),
-  and between build machines. rel12's cluster left rel11's at global route
-  on the same inputs and thread count, with placement and tree the same:
-  the router's via count differs first (140,649 against 140,494 vias), and
-  setup at global route was -49.0 ps against -50.1 ps. The tile came out
-  the same in both runs (netlist, extraction and views).
+  and between build machines. Tool: compared by content (`make
+  compare-builds`), rel11's and rel12's cluster products are the same up to
+  the band tree, and the first that differs is the second tree session, in
+  the orientation of two of 18,482 instances (`delaybuf_32_core_clk`,
+  `delaybuf_33_core_clk`: N and S against FN and FS). `optimize_mirroring`
+  breaks an exact tie between them in heap-address order; OpenROAD's pull
+  request "dpl: make optimize_mirroring deterministic" fixes it, and the
+  installed 26Q2 build does not have it. Global route then repeats byte
+  for byte from either tree database. The evidence is in
+  runs/boundary.rst (Repeatability). The flow pins its thread counts and
+  reads no order from a hash or the clock. The tile came out the same in
+  both runs.
