@@ -355,3 +355,77 @@ instead of 18, and the flow now clones every gate over 48 registers
 registers are split in strips by x. In w9 the tree builder inserted 12 delay
 buffers, and the tile's detailed route took 11 minutes to no marker, from
 1 h 44 min in w7.
+
+Cluster on the pin limits (run w7)
+----------------------------------
+
+w7's cluster was placed on the early views and built its trees, route and
+ECO on the routed views, all with the pin limits. Placement repair, during
+timing-driven placement, found 180 slew violations against rel12's 47 and
+inserted 349 buffers against 131. At placement the worst setup slack was
++108.6 ps (rel12: +77.7 ps). After the route's repair setup was -20.2 ps on
+global-route parasitics (rel12: +5.6 ps), on a crossbar path into
+``u_xbar.u_output3.u_data_gate``, and the ECO brought it to +5.9 ps. The
+ECO's repair left one tile pin over its limit. ``make tile-boundary`` on the
+final extraction:
+
+.. code-block:: text
+
+   corner slow, worst of func and shift; slew in ps at inputs, load in fF at outputs
+   group          dir    pins   least   worst    near     far  budget over  worst pin, net, driver
+   configuration  input   312    23.4   195.7   195.7   194.4   250.0    0  u_tile3/cfg_data[4], net2713, place2714/Y (BUFx2_ASAP7_75t_L)
+   credit         input     8    34.4   103.9   103.9    60.4   250.0    0  u_tile1/tok_out_credit, u_xbar.u_input1.credit, _08511_/Y (INVx1_ASAP7_75t_L)
+   reset          input     8    25.7   108.0   108.0    90.5   250.0    0  u_tile0/rst_n, net2560, place2561/Y (BUFx3_ASAP7_75t_L)
+   scan           input    40    18.2   172.0   172.0   160.1   250.0    0  u_tile0/scan_en, net3478, wire3479/Y (BUFx24_ASAP7_75t_L)
+   scan           output   32     2.1    35.4    27.5    35.4    45.0    0  u_tile6/scan_out[0], net3161, u_tile6/scan_out[0] (dfc_tile)
+   token_in       input   392     0.0   268.5   153.6   268.5   250.0    1  u_tile4/tok_in_data[39], net12, u_tile4_13/L (TIELOx1_ASAP7_75t_L)
+   token_out      output  392     0.9    39.3    13.9    39.3    45.0    0  u_tile5/tok_out_data[42], u_xbar.u_input5.in_data[42], u_tile5/tok_out_data[42] (dfc_tile)
+   tile pins over their budget at SS: 1
+
+The configuration inputs came down from 350.3 to 195.7 ps. The one pin
+over, ``u_tile4/tok_in_data[39]``, is an unread token bit tied low. Global
+placement had pulled its tie cell and two others of the far row into the
+band (y = 17.5, 9.9 and 6.1 um, where rel12 kept them at 126 um), so the
+tie cell drove 31.9 fF of wire over 110 um, and a tie net gets no repair.
+Sign-off's ``electrical`` check failed on that pin alone, at every corner
+and mode (``u_tile4/tok_in_data[39] 0.2685 ns (at most 0.25)``). The
+cluster's placement now puts every tie cell that drives a tile pin just
+below that pin once global placement ends. On w7's floorplan the step
+moved 12 tie cells and left placement's figures unchanged (setup +108.6 ps,
+hold -1.8 ps, the same buffers). A cluster with the step has not been
+routed.
+
+w7's cluster sign-off, on w7's tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel12
+     - w7
+   * - Verdict
+     - PASS, 29 passed
+     - FAIL: ``electrical`` (the tie pin), ``levels`` (w7's tile failed
+       ``record``), ``record`` (power)
+   * - Setup, hold
+     - +5.4, +4.8 ps
+     - +5.9, +2.3 ps
+   * - Power
+     - 52.74 mW
+     - 54.43 mW, of which the tiles 47.02 mW
+   * - Cell area
+     - 1967.9 um2
+     - 1978.1 um2
+   * - Static drop
+     - 4.16 mV
+     - 4.07 mV
+   * - DRC
+     - pass
+     - pass
+
+The cluster's power follows its tiles: w7's tile draws 5.877 mW and w9's
+5.737 mW, which would bring the cluster to about 53.3 mW, within 2% of the
+recorded 52.76 mW. This is an estimate, not a run. w7's project checks
+(skew, flat timing, IR, hand-off) had not ended when these records were
+written, and w7's tile, with its clock detours, is not the tile of the
+current flow.

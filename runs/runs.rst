@@ -427,3 +427,14 @@ The commit is the one whose files the run used.
      - 3,945
      - e8d4089
      - runs/boundary.rst
+   * - w7 (cluster)
+     - dfc_cluster
+     - same run, on w7's tile and the pin limits: SIGNOFF FAIL on ``electrical`` (one tied tile pin at 268.5 ps against 250 ps), ``levels`` and ``record`` (power 54.43 mW); configuration inputs 195.7 ps worst
+     - +5.9
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 1,978
+     - b504cb8
+     - runs/boundary.rst

@@ -145,7 +145,8 @@ beside the cluster's tree and route, and the cluster beside the project's
 checks. On the current 15-core build machine the tile's detailed route
 took 85 minutes on ten threads in r1 and about 105 in base1, and the
 cluster's 39 minutes on eight in r1 and about 60 in cr1, the longer times
-with other runs sharing the machine.
+with other runs sharing the machine. Without the clock tree's double-spacing rule the
+tile's detailed route took 11 minutes in w9.
 
 A flow stage is decided by the content of its inputs rather than their dates.
 Each stage has a signature in `build/dfc_tile/.sig/` or
@@ -242,6 +243,36 @@ Its `check-ir-cases` missed the one-bump case, where `scripts/ir_map.py`
 stopped on its 8-bit palette at 127.2 mV before its FAIL line. Commit
 3d06c67 carries the empty pending list, the cluster's figures recorded on
 rel11's `build/` with `--record`, and the map's fix (c3cf04c).
+
+## Tile boundary
+
+The tile's pins now have budgets at SS: 250 ps of input transition and
+45 fF of output load (Tile boundary in the specification, and
+`constraints/dfc_tile_boundary.tcl`). The tile SDCs load the outputs at the
+budget. The flow's tile sessions and the view sessions replace the data
+inputs' driving cell by the transition budget, and the views carry both
+budgets as `max_transition` and `max_capacitance` on every pin. `make
+tile-boundary` measures the routed cluster's tile pins against them. The
+round is recorded in `runs/boundary.rst`.
+
+Run w7 (`make signoff` from a fresh clone of b504cb8) built both levels on
+the budgets. Its cluster repaired the configuration inputs from 350.3 ps to
+195.7 ps at SS, and its sign-off judged the tile pins: every check passed
+but `electrical`, where one pin, `u_tile4/tok_in_data[39]`, read 268.5 ps.
+That pin is tied low by a tie cell that global placement had pulled 110 um
+away into the band; the cluster's placement now puts each such tie cell at
+its pin. w7's tile missed the 200 ps insertion budget (206.2 ps) and two of
+its clock nets detoured round the tile. Runs w8 and w9 rebuilt the tile
+from w7's placement. Without the tree's double-spacing rule the detours
+went and the tile's detailed route fell from 1 h 44 min to 9 minutes, and
+with the large clock gates cloned the insertion came to 191.3 ps. The tile
+of w9 gives SIGNOFF PASS (27 passed, `record` included), setup +7.2 ps and
+hold +4.7 ps.
+
+Release 1.2 needs one clean `make signoff` of the current commit, which
+has not run: the tie placement and the cloned gates have not yet been
+built into a cluster. The record in `runs/signoff.csv` is release 1.1's;
+the w9 tile passes it, and whether the new cluster does is not known.
 
 ## Open items
 
