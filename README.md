@@ -257,8 +257,10 @@ round is recorded in `runs/boundary.rst`.
 
 Run w7 (`make signoff` from a fresh clone of b504cb8) built both levels on
 the budgets. Its cluster repaired the configuration inputs from 350.3 ps to
-195.7 ps at SS, and its sign-off judged the tile pins: every check passed
-but `electrical`, where one pin, `u_tile4/tok_in_data[39]`, read 268.5 ps.
+195.7 ps at SS, and its sign-off judged the tile pins. Its sign-off failed `electrical` on
+one pin, `u_tile4/tok_in_data[39]` at 268.5 ps, as well as `levels` and
+`record` (power 54.43 mW against 52.76 mW), both from w7's tile, whose
+own sign-off failed `record` on its power.
 That pin is tied low by a tie cell that global placement had pulled 110 um
 away into the band; the cluster's placement now puts each such tie cell at
 its pin. w7's tile missed the 200 ps insertion budget (206.2 ps) and two of
