@@ -425,7 +425,13 @@ w7's cluster sign-off, on w7's tile:
 
 The cluster's power follows its tiles: w7's tile draws 5.877 mW and w9's
 5.737 mW, which would bring the cluster to about 53.3 mW, within 2% of the
-recorded 52.76 mW. This is an estimate, not a run. w7's project checks
-(skew, flat timing, IR, hand-off) had not ended when these records were
-written, and w7's tile, with its clock detours, is not the tile of the
-current flow.
+recorded 52.76 mW. This is an estimate, not a run.
+
+Of w7's project checks, flat timing passed at every corner in both modes,
+with the slews that the cluster really delivers at the tile pins. The skew
+check failed on w7's tile: 78.2 ps at SS and 75.2 ps at FF over all
+registers against 55.6 ps, and an insertion of 201.2 to 201.3 ps in every
+tile against 200 ps. Both follow from the detoured ``clk_w`` branch and the
+padded tree that w8 and w9 removed, but w9's tile has not been measured in
+a cluster. The IR checks and the hand-off had not ended when these records
+were written.
