@@ -8,6 +8,7 @@
     "rtl/dfc_tile_alu.v",
     "rtl/dfc_tile_prefix_or.v",
     "rtl/dfc_tile_select.v",
+    "rtl/dfc_tile_select_class.v",
     "rtl/dfc_tile_presence.v",
     "rtl/dfc_tile_context.v",
     "rtl/dfc_tile_frame.v",

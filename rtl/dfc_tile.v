@@ -160,6 +160,7 @@ module dfc_tile #(
     wire [CONTEXTS-1:0] ready;
     wire [CONTEXTS-1:0] grant;
     wire                issue;
+    wire                issue_send;
     wire                queue_full;
 
     dfc_tile_presence #(
@@ -187,9 +188,11 @@ module dfc_tile #(
         .clk    (clk),
         .scan_en(scan_en),
         .reset  (reset),
-        .ready  (ready),
-        .grant  (grant),
-        .issue  (issue)
+        .ready     (ready),
+        .sends     (sends),
+        .grant     (grant),
+        .issue     (issue),
+        .issue_send(issue_send)
     );
 
     // frame store
@@ -222,8 +225,6 @@ module dfc_tile #(
             issue_context = issue_context | ({5{grant[context_number]}} & context_number[4:0]);
         end
     end
-
-    wire issue_send = |(grant & sends);
 
     // stage valids
     wire clk_valid;
