@@ -37,3 +37,5 @@ reason = "the router drives rst_n without a clock, and the two-stage wrapper syn
 
 [power]
 workload = "test=peak_workload,seed=1"
+from_ns = "peak_window_start_ns"
+to_ns = "peak_window_end_ns"

@@ -50,3 +50,5 @@ reason = "bit 31 is reserved in the template word and ignored in the init word, 
 
 [power]
 workload = "test=peak_workload,seed=1"
+from_ns = "peak_window_start_ns"
+to_ns = "peak_window_end_ns"
