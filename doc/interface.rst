@@ -436,9 +436,14 @@ A context c is ready when all of these hold:
 - c is not affected by a configuration operation in its apply cycle
 
 The reserved count is the number of sending operations in T, X and W plus the
-entries in the output queue. The grant goes to the first ready context after
-the one last granted, wrapping around, and at most one context is granted per
-cycle. At the edge that ends S, presence[g][src_a] is cleared unless
+entries in the output queue. At most one context is granted per cycle. The
+contexts with sends[c] = 1 and those with sends[c] = 0 are two classes, and
+each class has its own last granted context. Within a class, the candidate is
+the first ready context of that class after the class's last granted one,
+wrapping around. When only one class has a ready context, its candidate is
+granted. When both have one, the candidate of the class that was not granted
+in the most recent cycle with a grant is granted. After reset no context has
+been granted, and a non-sending candidate goes first. At the edge that ends S, presence[g][src_a] is cleared unless
 keep_a_eff is set, and presence[g][src_b] is cleared unless keep_b_eff is
 set. A slot named twice is cleared if either source clears it. The operands
 are captured at the same edge from the frame as it is during S.

@@ -108,7 +108,7 @@ issued in S and has finished at the edge that ends W.
      - The input register holds the arriving token. The edge that ends the
        cycle writes the frame store through port 0 and sets the presence bit.
    * - S
-     - Ready test, round-robin select over all contexts, presence clear of the
+     - Ready test, round-robin select of sending and non-sending contexts, presence clear of the
        consumed slots, and operand read of the granted context
    * - T
      - Template read through the pointer of the granted context
@@ -137,6 +137,13 @@ destination is consumed even when it is marked keep. Otherwise the next issue
 would read the old value before the write-back lands (acc = acc + x with x = 1
 and then 2 would give 12 instead of 13). A template that names one slot twice
 tests and clears one bit.
+
+The select keeps a round-robin pointer for the sending contexts and another
+for the rest, and when both classes have a ready context it alternates
+between them. A sending context is held only by the shared limit on reserved
+output slots. With one pointer for all contexts, the non-sending contexts
+granted while the senders wait would move the pointer back in front of the
+same sender each time a slot frees, and the other senders would starve.
 
 The operands are read in S, in the same cycle as the presence clear. A token
 that arrives for a slot just consumed therefore cannot replace the value being
@@ -532,9 +539,9 @@ S stage
 -------
 
 The S stage is the longest path in the tile. It runs from the presence
-flops through the ready test, the 24-way round-robin select and the one-hot
-grant into the context mux, and ends at the operand registers and the
-presence clear.
+flops through the ready test, the two 24-way round-robin searches and the
+choice between them, and the one-hot grant into the context mux, and ends at
+the operand registers and the presence clear.
 
 .. list-table::
    :header-rows: 1

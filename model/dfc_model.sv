@@ -151,7 +151,8 @@ package dfc_model_pkg;
     token_t link_out[2][$];
     int dropped;
     longint issued[TILES];
-    int scan_start[TILES];
+    int scan_start[TILES][2];
+    bit send_turn[TILES];
 
     function new(int cluster_id, int contexts = CONTEXTS);
       this.cluster_id = cluster_id;
@@ -162,7 +163,8 @@ package dfc_model_pkg;
     function void reset();
       for (int p = 0; p < TILES; p++) begin
         issued[p] = 0;
-        scan_start[p] = 0;
+        scan_start[p] = '{0, 0};
+        send_turn[p] = 0;
         for (int c = 0; c < CONTEXTS; c++) begin
           active[p][c] = 0;
           presence[p][c] = '0;
@@ -267,6 +269,24 @@ package dfc_model_pkg;
         deliver(token.pe, token.tag, token.slot, token.value);
     endfunction
 
+    function bit sends(int p, int c);
+      return templates[p][pointer[p][c]].remote_enable;
+    endfunction
+
+    // first ready context of one class at or after its own scan start, else -1
+    function int candidate(int p, bit sending);
+      for (int i = 0; i < contexts; i++) begin
+        int c;
+        c = (scan_start[p][sending] + i) % contexts;
+        if (ready(p, c) && sends(p, c) == sending)
+          return c;
+      end
+      return -1;
+    endfunction
+
+    // Sending and non-sending contexts are selected round-robin within their
+    // class, and when both classes have a ready context the class that was
+    // not granted last goes first.
     // returns -1 past the limit, which a workload with a self-sustaining context always reaches
     function int run(int limit = 100000);
       int fired;
@@ -275,17 +295,24 @@ package dfc_model_pkg;
       do begin
         any = 0;
         for (int p = 0; p < TILES; p++) begin
-          for (int i = 0; i < contexts; i++) begin
-            int c;
-            c = (scan_start[p] + i) % contexts;
-            if (ready(p, c)) begin
-              fire(p, c);
-              scan_start[p] = (c + 1) % contexts;
-              fired++;
-              any = 1;
-              break;
-            end
+          int sender;
+          int local_context;
+          bit pick_send;
+          sender = candidate(p, 1);
+          local_context = candidate(p, 0);
+          if (sender < 0 && local_context < 0)
+            continue;
+          pick_send = sender >= 0 && (send_turn[p] || local_context < 0);
+          if (pick_send) begin
+            fire(p, sender);
+            scan_start[p][1] = (sender + 1) % contexts;
+          end else begin
+            fire(p, local_context);
+            scan_start[p][0] = (local_context + 1) % contexts;
           end
+          send_turn[p] = !pick_send;
+          fired++;
+          any = 1;
         end
         if (fired > limit)
           return -1;
