@@ -17,13 +17,14 @@ does not survive a reset of one end alone. The router must meet these rules:
 - Reset its two ports facing the cluster from the same ``rst_n`` as the
   cluster, so that their reset ends within 2 core_clk cycles of the end of
   the cluster internal reset, earlier or later.
-- Start its three link-output credit pulses no earlier than 4 cycles after its
-  own reset ends. The cluster starts its link-input grants 4 cycles after its
+- Start its three link-output credit pulses, in three consecutive cycles, no
+  earlier than 4 cycles after its own reset ends. The cluster starts its link-input grants 4 cycles after its
   own reset ends.
 - Send only with a credit, hold at most three, and use each credit pulse in
   the cycle in which it arrives, without registering it.
 - Launch every credit pulse and every link output from a register. Each link
-  path has 445 ps outside the cluster at SS.
+  path has 445 ps outside the cluster at SS for setup and 0 ps for hold, both
+  counted from the mean arrival of core_clk at the cluster's registers.
 - Return one link-output credit per token, at the latest two cycles after the
   token is valid at the pins, to keep one token per cycle.
 

@@ -750,8 +750,8 @@ Collisions and order
        that do not send keep issuing in those tiles, and sending contexts
        stop when 4 slots are reserved.
 
-The order is free in these cases, and a program must not depend on it:
-tokens that reach one slot from different sources, configuration on one link
+In these cases the order follows from the timing and arbitration rules above,
+and a program must not depend on it: tokens that reach one slot from different sources, configuration on one link
 against tokens on the other link, and tokens from one input to different
 outputs. Configuration and data from one link take effect in the order sent.
 
@@ -828,8 +828,8 @@ Router requirements
 - The two router ports facing the cluster are reset from the cluster's
   ``rst_n``, and their reset ends within 2 core_clk cycles, earlier or later,
   of the end of the cluster internal reset.
-- The router starts its three link-output credit pulses no earlier than 4
-  cycles after its own reset ends.
+- The router starts its three link-output credit pulses, in three
+  consecutive cycles, no earlier than 4 cycles after its own reset ends.
 - The router sends only with a credit, holds at most three, and uses a credit
   pulse in the cycle in which it arrives.
 - The router returns one link-output credit per token, within the limit given
@@ -838,8 +838,9 @@ Router requirements
 Pin order
 =========
 
-All pins of both levels are on the south edge, from west to east. Every bus
-is placed bit 0 first. The other edges carry no pins.
+All pins of both levels are on the south edge, from west to east. The
+cluster's buses are placed bit 0 first, and the tile's buses with the highest
+bit first. The other edges carry no pins.
 
 .. list-table:: Cluster (router pin order, 283 pins)
    :header-rows: 1
@@ -891,22 +892,22 @@ is placed bit 0 first. The other edges carry no pins.
    * - 1 to 3
      - clk, rst_n, scan_en
    * - 4 to 7
-     - scan_in[0] to scan_in[3]
+     - scan_in[3] to scan_in[0]
    * - 8 to 11
-     - scan_out[0] to scan_out[3]
+     - scan_out[3] to scan_out[0]
    * - 12, 13
      - cfg_valid, cfg_kind
    * - 14 to 18
-     - cfg_index[0] to cfg_index[4]
+     - cfg_index[4] to cfg_index[0]
    * - 19 to 50
-     - cfg_data[0] to cfg_data[31]
+     - cfg_data[31] to cfg_data[0]
    * - 51
      - tok_in_valid
    * - 52 to 99
-     - tok_in_data[0] to tok_in_data[47]
+     - tok_in_data[47] to tok_in_data[0]
    * - 100
      - tok_out_credit
    * - 101
      - tok_out_valid
    * - 102 to 149
-     - tok_out_data[0] to tok_out_data[47]
+     - tok_out_data[47] to tok_out_data[0]
