@@ -65,7 +65,8 @@
       "+test=reset +seed=9",
       "+test=scan_clock +seed=10",
       "+test=sweep +seed=11",
-      "+test=order +seed=12"
+      "+test=order +seed=12",
+      "+test=select_share +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

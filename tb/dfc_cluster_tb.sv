@@ -2106,6 +2106,104 @@ module dfc_cluster_tb;
     wait_drained();
   endtask
 
+  // select among sending contexts
+  //
+  // tiles 0 and 1 share link_out0 and get half of it each, which keeps their
+  // output queues full. on each tile, context 3 never sends and is ready in every
+  // cycle, while contexts 9 and 17 send and wait on the reservation limit. both
+  // senders must keep getting grants.
+
+  localparam int SHARE_WINDOW = 3000;
+
+  task automatic test_select_share();
+    int senders [2] = '{9, 17};
+    logic [31:0] result [2][2];
+    int sent [2][2];
+    int tile_total [2];
+    int from;
+
+    // the default credit delay of two edges, not a random one
+    out_credit_delay[0] = 2;
+
+    for (int p = 0; p < 2; p++) begin
+      send_template(0, p, 0, make_template(OP_OR, 0, 1, 1, 1, 1, 2, 0, 0, 0, 0));
+      send_template(0, p, 1, make_template(OP_XOR, 0, 1, 1, 1, 0, 0, 1, OTHER_CLUSTER, p, 0));
+      send_init(0, p, 3, 0);
+      for (int j = 0; j < 2; j++)
+        send_init(0, p, senders[j], 1);
+    end
+    for (int p = 0; p < 2; p++) begin
+      logic [31:0] a;
+      logic [31:0] b;
+      a = $urandom;
+      b = $urandom;
+      send_data(0, p, 3, 0, a);
+      send_data(0, p, 3, 1, b);
+      for (int j = 0; j < 2; j++) begin
+        a = $urandom;
+        b = $urandom;
+        result[p][j] = a ^ b;
+        send_data(0, p, senders[j], 0, a);
+        send_data(0, p, senders[j], 1, b);
+      end
+    end
+    wait_idle();
+
+    from = plan(100);
+    wait_until(from + SHARE_WINDOW);
+    for (int p = 0; p < 2; p++) begin
+      send_template(0, p, 1, stop_template());
+      send_template(0, p, 0, stop_template());
+    end
+    wait_idle(60);
+
+    // counts in the window
+    for (int p = 0; p < 2; p++) begin
+      tile_total[p] = 0;
+      for (int j = 0; j < 2; j++)
+        sent[p][j] = 0;
+    end
+    for (int n = 0; n < got_token[0].size(); n++) begin
+      token_t seen;
+      seen = got_token[0][n];
+      if (got_cycle[0][n] < from || got_cycle[0][n] >= from + SHARE_WINDOW || seen.pe > 1)
+        continue;
+      tile_total[seen.pe]++;
+      for (int j = 0; j < 2; j++)
+        if (seen.tag == senders[j])
+          sent[seen.pe][j]++;
+    end
+    $display("link_out0, %0d cycles: %0d tokens", SHARE_WINDOW, tile_total[0] + tile_total[1]);
+    for (int p = 0; p < 2; p++)
+      $display("tile %0d: %0d tokens, context %0d sent %0d, context %0d sent %0d",
+               p, tile_total[p], senders[0], sent[p][0], senders[1], sent[p][1]);
+
+    // each sender gets at least 40% of its tile's tokens
+    for (int p = 0; p < 2; p++) begin
+      if (tile_total[p] < SHARE_WINDOW / 4)
+        fail($sformatf("tile %0d sent %0d tokens in %0d cycles", p, tile_total[p], SHARE_WINDOW));
+      for (int j = 0; j < 2; j++)
+        if (10 * sent[p][j] < 4 * tile_total[p])
+          fail($sformatf("tile %0d context %0d sent %0d of the tile's %0d tokens",
+                         p, senders[j], sent[p][j], tile_total[p]));
+    end
+
+    // every token of a sender carries the same value
+    for (int p = 0; p < 2; p++)
+      for (int j = 0; j < 2; j++) begin
+        int n;
+        n = 0;
+        for (int m = 0; m < got_token[0].size(); m++) begin
+          token_t seen;
+          seen = got_token[0][m];
+          if (seen.pe == p && seen.tag == senders[j])
+            n++;
+        end
+        for (int m = 0; m < n; m++)
+          expect_token(0, out_token(p, senders[j], 0, result[p][j]));
+      end
+  endtask
+
   // test mode
   //
   // after a reset on core_clk the cluster runs on scan_clk with test_mode at 1 and
@@ -2221,6 +2319,7 @@ module dfc_cluster_tb;
       "reset": test_reset();
       "sweep": test_sweep();
       "order": test_order();
+      "select_share": test_select_share();
       "scan_clock": test_scan_clock();
       default: fail($sformatf("unknown test %s", test));
     endcase
