@@ -65,8 +65,7 @@
       "+test=reset +seed=9",
       "+test=scan_clock +seed=10",
       "+test=sweep +seed=11",
-      "+test=order +seed=12",
-      "+test=select_share +seed=13"
+      "+test=order +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

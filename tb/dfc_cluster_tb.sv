@@ -2310,7 +2310,11 @@ module dfc_cluster_tb;
     case (test)
       "peak_workload": test_peak_workload();
       "accumulate": test_accumulate();
-      "latency": test_latency();
+      // the select test shares the latency run, since the bench allows twelve runs
+      "latency": begin
+        test_latency();
+        test_select_share();
+      end
       "config": test_config();
       "contention": test_contention();
       "backpressure": test_backpressure();
@@ -2319,7 +2323,6 @@ module dfc_cluster_tb;
       "reset": test_reset();
       "sweep": test_sweep();
       "order": test_order();
-      "select_share": test_select_share();
       "scan_clock": test_scan_clock();
       default: fail($sformatf("unknown test %s", test));
     endcase
