@@ -561,8 +561,9 @@ the operand registers and the presence clear.
    * - Margin, estimated
      - About 195
    * - S path, measured
-     - Met at placement with ideal clocks; the worst tile path is a scan_out
-       port at +0.3 ps (run p6)
+     - +10.5 ps of slack at sign-off at SS, from cfg_index_q[3] through the
+       select to t_operand_a_q[11], with both classes of the select (run
+       rel13)
 
 Link ports
 ----------

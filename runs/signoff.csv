@@ -20,15 +20,15 @@ dfc_tile,bench_issue_per_kcycle,8000
 dfc_tile,bench_peak_window_end_ns,1733
 dfc_tile,bench_peak_window_start_ns,622
 dfc_tile,bench_ready_contexts_per_tile,23.25
-dfc_tile,cell_area_um2,3959.88
+dfc_tile,cell_area_um2,3998.22
 dfc_tile,core_area_um2,5738.69
 dfc_tile,die_area_um2,6074.61
 dfc_tile,excepted_endpoints,0
 dfc_tile,exceptions,3
-dfc_tile,hold_slack_ns,0.006381
+dfc_tile,hold_slack_ns,0.006527
 dfc_tile,period_ns,1.111
-dfc_tile,power_mw,5.66496
-dfc_tile,setup_slack_ns,0.004344
-dfc_tile,synth_cells,21361
-dfc_tile,timed_endpoints,19089
-dfc_tile,wire_length_um,172488
+dfc_tile,power_mw,7.93817
+dfc_tile,setup_slack_ns,0.010526
+dfc_tile,synth_cells,20739
+dfc_tile,timed_endpoints,19191
+dfc_tile,wire_length_um,150099
