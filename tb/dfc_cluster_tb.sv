@@ -1303,52 +1303,73 @@ module dfc_cluster_tb;
   // back-pressure
 
   task automatic test_backpressure();
-    logic [31:0] k [8];
-    logic [31:0] start_value [8];
+    int blocked [3] = '{0, 1, 3};
+    int generator [3] = '{0, 0, CONTEXTS - 1};
+    int first_send [3] = '{0, 0, 5};
+    int first_link [3] = '{0, 1, 0};
+    bit accumulates [TILES][CONTEXTS];
+    logic [31:0] k [TILES][CONTEXTS];
+    logic [31:0] start_value [TILES][CONTEXTS];
     logic [31:0] v;
     int start;
     int stop;
     int rewrite;
     int release_at;
-    int generated [2];
-    int local_ops;
+    int generated [3];
 
     // tile 0 holds a generator (context 0), four local accumulators (1..4) and a forwarder
-    // to tile 6 (5), tile 1 a generator (0) and tile 6 a forwarder to link_out1 (6)
+    // to tile 6 (5), and tile 6 a forwarder to link_out1 (6). tiles 1 and 3 hold a generator
+    // (0 and 23) and an accumulator on every other context, so every context number must
+    // issue locally while its tile's output queue is full
     send_template(0, 0, 0, generator_template(OP_ADD, OTHER_CLUSTER, 0, 0));
     send_template(0, 0, 1, accumulate_template(OP_ADD));
     send_template(0, 0, 2, make_template(OP_PASS, 0, 0, 0, 0, 0, 0, 1, CLUSTER_ID, 6, 0, 1, 6));
-    send_template(0, 1, 0, generator_template(OP_ADD, OTHER_CLUSTER, 1, 0));
     send_template(1, 6, 0, pass_template(6, 1));
-    send_init(0, 0, 0, 0);
-    for (int c = 1; c <= 4; c++)
-      send_init(0, 0, c, 1);
     send_init(0, 0, 5, 2);
-    send_init(0, 1, 0, 0);
     send_init(1, 6, 6, 0);
-    for (int c = 0; c <= 5; c++) begin
-      k[c] = $urandom | 1;
-      start_value[c] = $urandom;
+    for (int c = 1; c <= 4; c++)
+      accumulates[0][c] = 1;
+    for (int i = 1; i < 3; i++) begin
+      send_template(0, blocked[i], 0, generator_template(OP_ADD, OTHER_CLUSTER, blocked[i], 0));
+      send_template(0, blocked[i], 1, accumulate_template(OP_ADD));
+      for (int c = 0; c < CONTEXTS; c++)
+        accumulates[blocked[i]][c] = (c != generator[i]);
     end
-    for (int c = 0; c <= 4; c++)
-      send_data(0, 0, c, 1, k[c]);
-    send_data(0, 1, 0, 1, k[5]);
+    foreach (blocked[i])
+      for (int c = 0; c < CONTEXTS; c++)
+        if (c == generator[i] || accumulates[blocked[i]][c]) begin
+          k[blocked[i]][c] = $urandom | 1;
+          start_value[blocked[i]][c] = $urandom;
+          send_init(0, blocked[i], c, accumulates[blocked[i]][c] ? 1 : 0);
+          send_data(0, blocked[i], c, 1, k[blocked[i]][c]);
+        end
     wait_idle();
 
+    // generators first, so each queue fills early
     start = plan();
-    for (int c = 0; c <= 4; c++)
-      send_data(0, 0, c, 0, start_value[c], start + c);
-    send_data(1, 1, 0, 0, start_value[5], start);
+    foreach (blocked[i]) begin
+      int p;
+      int at;
+      p = blocked[i];
+      at = start + first_send[i];
+      send_data(first_link[i], p, generator[i], 0, start_value[p][generator[i]], at);
+      for (int c = 0; c < CONTEXTS; c++)
+        if (accumulates[p][c]) begin
+          at++;
+          send_data(first_link[i], p, c, 0, start_value[p][c], at);
+        end
+    end
 
     // a token behind the blocked head of tile 0
     v = $urandom;
     send_data(0, 0, 5, 0, v, start + 100);
 
     stop = start + 300;
-    send_template(1, 0, 0, stop_template(), stop);
-    send_template(1, 1, 0, stop_template(), stop + 1);
     rewrite = start + 400;
-    send_template(1, 0, 1, pass_template(0, 1), rewrite);
+    foreach (blocked[i])
+      send_template(1, blocked[i], 0, stop_template(), stop + i);
+    foreach (blocked[i])
+      send_template(1, blocked[i], 1, pass_template(blocked[i], 1), rewrite + i);
     release_at = rewrite + 40;
     wait_until(release_at);
     if (got_token[0].size() != 0)
@@ -1356,62 +1377,91 @@ module dfc_cluster_tb;
     if (got_token[1].size() != 0)
       fail("token behind the blocked head left before the link was released");
     out_hold[0] = 0;
-    wait_idle(80);
+    wait_idle(150);
 
-    // generator streams, then the local accumulators and the count of issues
-    for (int g = 0; g < 2; g++) begin
-      generated[g] = 0;
+    // generator streams
+    foreach (blocked[i]) begin
+      int p;
+      int g;
+      p = blocked[i];
+      g = generator[i];
+      generated[i] = 0;
       for (int n = 0; n < got_token[0].size(); n++) begin
         token_t seen;
         seen = got_token[0][n];
-        if (seen.pe == g && seen.tag == 0)
-          generated[g]++;
+        if (seen.pe == p && seen.tag == g && seen.slot == 0)
+          generated[i]++;
       end
-      for (int m = 1; m <= generated[g]; m++)
-        expect_token(0, out_token(g, 0, 0, repeat_op(OP_ADD, start_value[g == 0 ? 0 : 5], k[g == 0 ? 0 : 5], m)),
-                     -1, release_at);
+      for (int m = 1; m <= generated[i]; m++)
+        expect_token(0, out_token(p, g, 0, repeat_op(OP_ADD, start_value[p][g], k[p][g], m)), -1, release_at);
     end
-    $display("generators sent %0d and %0d tokens before blocking", generated[0], generated[1]);
-    if (generated[0] < 4 || generated[1] < 4)
+    $display("generators of tiles 0, 1 and 3 sent %0d, %0d and %0d tokens before blocking",
+             generated[0], generated[1], generated[2]);
+    if (generated[0] < 4 || generated[1] < 4 || generated[2] < 4)
       fail("a generator sent fewer than 4 tokens into the blocked link");
     expect_token(1, out_token(6, 6, 1, v), -1, release_at);
 
-    local_ops = 0;
-    for (int c = 1; c <= 4; c++) begin
-      int n;
-      n = -1;
-      for (int m = 0; m < got_token[0].size(); m++) begin
-        token_t seen;
-        seen = got_token[0][m];
-        if (seen.pe == 0 && seen.tag == c && seen.slot == 1) begin
-          n = count_ops(OP_ADD, start_value[c], k[c], seen.value, 1000);
-          expect_token(0, seen, -1, release_at);
+    // local accumulators and the count of issues
+    foreach (blocked[i]) begin
+      int p;
+      int window;
+      int local_ops;
+      int most;
+      int fewest;
+      int ops [CONTEXTS];
+      p = blocked[i];
+      window = rewrite + i + CONFIG_APPLY - start - first_send[i] - LINK_TO_ISSUE;
+      local_ops = 0;
+      most = 0;
+      fewest = NEVER;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        ops[c] = -1;
+        if (!accumulates[p][c])
+          continue;
+        for (int m = 0; m < got_token[0].size(); m++) begin
+          token_t seen;
+          seen = got_token[0][m];
+          if (seen.pe == p && seen.tag == c && seen.slot == 1) begin
+            ops[c] = count_ops(OP_ADD, start_value[p][c], k[p][c], seen.value, 1000);
+            expect_token(0, seen, -1, release_at);
+          end
         end
+        if (ops[c] < 0)
+          fail($sformatf("tile %0d context %0d: no readable accumulator", p, c));
+        else
+          local_ops += ops[c];
+        if (ops[c] > most)
+          most = ops[c];
+        if (ops[c] < fewest)
+          fewest = ops[c];
       end
-      if (n < 0)
-        fail($sformatf("tile 0 context %0d: no readable accumulator", c));
-      else
-        local_ops += n;
+      $display("tile %0d issued %0d operations in %0d cycles while blocked", p, local_ops + generated[i], window);
+      if (local_ops + generated[i] != window)
+        fail($sformatf("tile %0d issued %0d operations in %0d cycles with a blocked head",
+                       p, local_ops + generated[i], window));
+
+      // a non-sending context stays in the round robin behind the full queue, so the
+      // accumulators of a tile issue equally often, to within one
+      $display("tile %0d accumulators issued %0d to %0d operations each", p, fewest, most);
+      for (int c = 0; c < CONTEXTS; c++)
+        if (accumulates[p][c] && ops[c] >= 0 && ops[c] < most - 1)
+          fail($sformatf("tile %0d context %0d: %0d operations while its output was blocked, other accumulators up to %0d",
+                         p, c, ops[c], most));
     end
-    $display("tile 0 issued %0d operations in %0d cycles while blocked",
-             local_ops + generated[0], rewrite + CONFIG_APPLY - start - LINK_TO_ISSUE);
-    if (local_ops + generated[0] != rewrite + CONFIG_APPLY - start - LINK_TO_ISSUE)
-      fail($sformatf("tile 0 issued %0d operations in %0d cycles with a blocked head",
-                     local_ops + generated[0], rewrite + CONFIG_APPLY - start - LINK_TO_ISSUE));
     check_outputs();
 
     // tile 2 sends every cycle for 1,000 cycles at full credit rate
     send_template(0, 2, 0, generator_template(OP_ADD, OTHER_CLUSTER, 2, 3));
     for (int c = 8; c < 12; c++) begin
-      k[c - 8] = $urandom | 1;
-      start_value[c - 8] = $urandom;
+      k[2][c] = $urandom | 1;
+      start_value[2][c] = $urandom;
       send_init(0, 2, c, 0);
-      send_data(0, 2, c, 1, k[c - 8]);
+      send_data(0, 2, c, 1, k[2][c]);
     end
     wait_idle();
     start = plan();
     for (int c = 8; c < 12; c++)
-      send_data(0, 2, c, 0, start_value[c - 8], start + c - 8);
+      send_data(0, 2, c, 0, start_value[2][c], start + c - 8);
     stop = start + 1020;
     send_template(0, 2, 0, stop_template(), stop);
     wait_idle(40);
@@ -1448,7 +1498,7 @@ module dfc_cluster_tb;
           n++;
       end
       for (int m = 1; m <= n; m++)
-        expect_token(0, out_token(2, c, 3, repeat_op(OP_ADD, start_value[c - 8], k[c - 8], m)));
+        expect_token(0, out_token(2, c, 3, repeat_op(OP_ADD, start_value[2][c], k[2][c], m)));
     end
   endtask
 
