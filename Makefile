@@ -104,11 +104,15 @@ HANDOFF_TILE := $(addprefix $(TILE_BUILD)/,6_final.gds dfc_tile.lef dfc_tile_slo
 HANDOFF_CLUSTER := $(addprefix $(CLUSTER_BUILD)/,6_final.gds dfc_cluster.lef dfc_cluster_slow.lib \
 	dfc_cluster_typical.lib dfc_cluster_fast.lib 6_final.v 6_final.spef)
 
+# The SDCs are resolved on the final layout (scripts/handoff.mk). A copy of a
+# committed SDC left by an earlier hand-off would look newer than the layout,
+# so it is removed first.
 handoff: $(HANDOFF_TILE) $(HANDOFF_CLUSTER)
 	mkdir -p $(HANDOFF)/dfc_tile $(HANDOFF)/dfc_cluster
-	for file in $(HANDOFF_TILE) $(TILE_SDC) constraints/dfc_tile_boundary.tcl; do cp $$file $(HANDOFF)/dfc_tile/$$(basename $$file | sed 's/^6_final/dfc_tile/'); done
-	for file in $(HANDOFF_CLUSTER) $(CLUSTER_SDC); do cp $$file $(HANDOFF)/dfc_cluster/$$(basename $$file | sed 's/^6_final/dfc_cluster/'); done
-	$(MAKE) handoff-timing handoff-pins handoff-ir
+	for file in $(HANDOFF_TILE) constraints/dfc_tile_boundary.tcl; do cp $$file $(HANDOFF)/dfc_tile/$$(basename $$file | sed 's/^6_final/dfc_tile/'); done
+	for file in $(HANDOFF_CLUSTER); do cp $$file $(HANDOFF)/dfc_cluster/$$(basename $$file | sed 's/^6_final/dfc_cluster/'); done
+	grep -l at_mean_arrival $(wildcard $(HANDOFF_SDC)) /dev/null | xargs -r rm -f
+	$(MAKE) handoff-sdc handoff-timing handoff-pins handoff-ir
 	ls -l $(HANDOFF)/dfc_tile $(HANDOFF)/dfc_cluster
 
 -include scripts/handoff.mk

@@ -348,6 +348,12 @@ The Makefile builds every view from a clean checkout.
      - yes
      - yes
 
+The SDCs in the hand-off are resolved from the final layout
+(``make handoff-sdc``) and can be read by any SDC timer. Each port delay is
+given from the named register clock pin nearest the mean clock arrival at
+every corner (``-reference_pin``), except that of the cluster's asynchronous
+rst_n, which is bounded by a maximum delay instead.
+
 The tile's Liberty views carry its boundary budgets as pin limits
 (``max_transition`` of 250 ps on each input, ``max_capacitance`` of 45 fF on
 each output), and the budget file ``dfc_tile_boundary.tcl`` is delivered

@@ -4,10 +4,12 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export CHECKS_BUILD=${CHECKS_BUILD:-build/checks}
 export PINS_ODB=${PINS_ODB:-build/dfc_cluster/6_final.odb}
 export PINS_LEF_GOOD=${PINS_LEF_GOOD:-build/dfc_cluster/dfc_cluster.lef}
+export HANDOFF_OUT=${HANDOFF_OUT:-build/handoff}
 logs=$CHECKS_BUILD/logs
 cases=$CHECKS_BUILD/cases
 mkdir -p $logs $cases
 openroad="openroad -no_init -exit -threads 4"
+sta="sta -no_init -no_splash -exit -threads 4"
 misses=0
 
 # A bad input must fail for the reason given, after its case was written.
@@ -66,6 +68,24 @@ expect fail timing_spef_drop "drivers without parasitics" sh -c "cat $logs/timin
 tclsh tests/cases/flat_sdc.tcl nomatch > $logs/timing_nomatch_make.log 2>&1
 expect fail timing_nomatch "messages while reading the constraints" sh -c "cat $logs/timing_nomatch_make.log; \
     REPORT_LEVEL=dfc_cluster REPORT_SDC=$cases/flat_nomatch.sdc REPORT_OUT=$cases/timing $openroad scripts/timing_report.tcl"
+
+# resolved SDCs, each alone in sta at SS and FF, and two that must be refused
+for level in dfc_tile dfc_cluster; do
+    for mode in func shift; do
+        for corner in slow fast; do
+            expect pass sdc_${level}_${mode}_$corner "" env SDC_LEVEL=$level SDC_MODE=$mode SDC_CORNER=$corner \
+                $sta scripts/handoff_sdc_check.tcl
+        done
+    done
+done
+
+tclsh tests/cases/handoff_sdc.tcl unreferenced > $logs/sdc_unreferenced_make.log 2>&1
+expect fail sdc_unreferenced "reference_pin missing on 1 of the ports with a delay (tok_in_valid)" sh -c \
+    "cat $logs/sdc_unreferenced_make.log; SDC_FILE=$cases/handoff_sdc_unreferenced.sdc $sta scripts/handoff_sdc_check.tcl"
+
+tclsh tests/cases/handoff_sdc.tcl sourced > $logs/sdc_sourced_make.log 2>&1
+expect fail sdc_sourced "commands outside SDC: source, at_mean_arrival" sh -c \
+    "cat $logs/sdc_sourced_make.log; SDC_FILE=$cases/handoff_sdc_sourced.sdc $sta scripts/handoff_sdc_check.tcl"
 
 echo "$misses missed"
 [ $misses -eq 0 ]
