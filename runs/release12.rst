@@ -1,0 +1,94 @@
+Release 1.2: select, IR at peak power, hand-off constraints
+===========================================================
+
+Three faults were mended in one new layout, run rel13: ``make signoff``
+from a fresh clone of f05dc8e with an empty ``build/``.
+
+Select starvation
+-----------------
+
+The select kept one round-robin pointer for all contexts, and the pointer
+moved on every grant. A sending context is held only by the shared limit of
+four reserved output slots, so while the senders waited, the non-sending
+contexts were granted and the pointer went back in front of the first
+sender. Each time a slot freed, that sender won. With context 0 always ready
+and never sending and contexts 1 and 2 always ready and sending, one token
+leaving every third cycle went to context 1 each time, and context 2 never
+issued.
+
+The select now has two classes, sending and non-sending, each with its own
+pointer that moves only on a grant of its class. When both classes have a
+ready context, the class that was not granted last goes first
+(``rtl/dfc_tile_select.v``, ``rtl/dfc_tile_select_class.v``). The crossbar's arbiters were checked for the same pattern:
+their pointer moves only when the output has a credit, and every requester of
+an output is held by that one credit, so none of them is held alone.
+
+The bench's latency run now ends with the select test: tiles 0 and 1 each
+run one always-ready local context and two always-ready senders into
+link_out0, whose credits return two cycles after each token.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - link_out0 tokens in 3,000 cycles
+     - Tile 0, contexts 9 and 17
+     - Tile 1, contexts 9 and 17
+     - Bench
+   * - d028ba8, one pointer
+     - 3,000
+     - 1,500 and 0
+     - 1,500 and 0
+     - FAIL
+   * - 9b78f17, two classes
+     - 3,000
+     - 750 and 750
+     - 750 and 750
+     - PASS
+
+The peak workload still issues 8,000 operations per 1,000 cycles. The S path
+is the tile's worst at sign-off, +10.5 ps at SS from ``cfg_index_q[3]`` to
+``t_operand_a_q[11]``. Synthesis of the tile went from 21,361 cells
+(d028ba8, synthesized again on this machine) to 20,739.
+
+Sign-off's mutation check on the tile left one survivor in rel13: the room
+term of context 11 with its sends bit stuck at 1, which holds a non-sending
+context while the output queue is full. The backpressure test now loads
+tiles 1 and 3 with a generator and 23 local accumulators each while
+link_out0 is held, and checks that every accumulator issues. With that
+mutant planted by hand the old bench passed and the new one fails, and so it
+does at each of the 24 context numbers.
+
+IR drop at the power of the peak workload
+-----------------------------------------
+
+Sign-off averaged power over the whole bench run, configuration and drain
+included, and judged each level's drop at that power. Both ``[power]``
+tables now count activity over the peak window that the bench prints
+(``peak_window_start_ns`` to ``peak_window_end_ns``, 622 to 1,733 ns).
+
+Run w9's tile read 3.83 mV at 5.737 mW over the whole run, with its worst
+node at the output buffers along the south edge, which drive the 45 fF
+budget of each output. Scaled to the peak window by the tile's power ratio
+that is about 5.3 mV against the 4.2 mV share. The drop along a rail grows
+with the square of the distance between the straps that feed it, so the M5
+straps now stand at half the M6 pitch (2.7 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Power
+     - VDD
+     - VSS
+     - Share
+   * - w9, M5 at 5.4 um, whole run
+     - 5.737 mW
+     - 3.83 mV
+     -
+     - 4.2 mV
+   * - rel13, M5 at 2.7 um, peak window
+     - 7.938 mW
+     - 2.24 mV at ``output2477``
+     - 1.46 mV
+     - 4.2 mV
