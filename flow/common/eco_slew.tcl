@@ -125,12 +125,23 @@ proc eco_size_slew_drivers {margin} {
 # set, those nets are split by a buffer (eco_split_loads); in run cr3 that
 # left the router with 453 markers in the crossbar, and the step is off.
 # Clock and supply nets are left out, and so are the tiles' pins, whose
-# Liberty views set no slew limit.
+# Liberty views set no slew limit. With eco_split_tile_outputs set, only nets
+# driven by a tile's output pin are taken.
 proc eco_load_slew_nets {target} {
     set block [ord::get_db_block]
     set found {}
+    set tile_outputs [expr {[info exists ::eco_split_tile_outputs] && $::eco_split_tile_outputs}]
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        if {$tile_outputs} {
+            set from_tile 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+                    set from_tile 1
+                }
+            }
+            if {!$from_tile} continue
+        }
         set over {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
@@ -154,8 +165,9 @@ proc eco_load_slew_nets {target} {
 # extracted slew, and the later half of them (at least every pin over the
 # target) move to a BUFx4f at their centroid, which takes their pins and
 # the wire among them off the driver's net. A net with one load gets the
-# buffer halfway between its driver and that load instead. Returns the
-# buffers' names.
+# buffer halfway between its driver and that load instead, and a net driven
+# by a tile's pin gets it two rows below that pin, because the tile's own
+# output buffer can't be sized from here. Returns the buffers' names.
 proc eco_split_loads {nets} {
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -187,7 +199,10 @@ proc eco_split_loads {nets} {
             set y [expr {$y + $py / $count}]
             lappend pins [lindex $entry 0]
         }
-        if {[llength $ranked] == 1 && $driver ne ""} {
+        if {$driver ne "" && [[[$driver getInst] getMaster] isBlock]} {
+            lassign [$driver getAvgXY] ok x y
+            set y [expr {$y - 2 * 0.27 * $dbu}]
+        } elseif {[llength $ranked] == 1 && $driver ne ""} {
             lassign [$driver getAvgXY] ok dx dy
             set x [expr {($x + $dx) / 2}]
             set y [expr {($y + $dy) / 2}]

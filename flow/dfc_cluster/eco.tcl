@@ -24,8 +24,12 @@ set eco_out build/dfc_cluster/5_eco.odb
 # repair_design buffers what sizing leaves.
 set eco_size_margin 10
 # Splitting the nets whose load pins stay over 288 ps was tried in run cr3
-# and is off: its buffers fell in the crossbar's densest area, and the
-# router ended with 453 markers there (runs/closure.rst).
-set eco_split 0
+# on every net, and its buffers fell in the crossbar's densest area, where
+# the router ended with 453 markers (runs/closure.rst). Only the nets that a
+# tile's output drives are split, by a buffer just below the tile pin: in run
+# rel13 two far-row token outputs reached the band's input registers at up
+# to 397 ps at SS over about 100 um of wire.
+set eco_split 1
+set eco_split_tile_outputs 1
 source flow/dfc_cluster/branch_trim.tcl
 source flow/common/eco.tcl
