@@ -482,8 +482,8 @@ Power grid
    * - Level
      - Layers
    * - dfc_tile
-     - M1 and M2 rails, M5 and M6 straps. The M6 straps are the power pins of
-       the tile.
+     - M1 and M2 rails, M5 straps at a 2.7 um pitch and M6 straps at 5.4 um.
+       The M6 straps are the power pins of the tile.
    * - dfc_cluster
      - M7 straps over the whole die, landing on the tile pins and the band
        grid, and an M8 and M9 mesh

@@ -220,5 +220,12 @@ proc eco_split_loads {nets} {
         lappend buffers [get_full_name $buffer]
         incr index
     }
+
+    # insert_buffer leaves every net on placement estimates, which hid a
+    # -19.9 ps band path in run rel13, so the extraction is read again over
+    # them and only the new nets keep their estimates
+    foreach corner $::corners {
+        read_spef -corner $corner $::eco_spef
+    }
     return $buffers
 }
