@@ -11,7 +11,7 @@ dfc_cluster,exceptions,10
 dfc_cluster,hold_slack_ns,0.005296
 dfc_cluster,max_delays_ns,0.6
 dfc_cluster,period_ns,1.111
-dfc_cluster,power_mw,52.7624
+dfc_cluster,power_mw,73.4124
 dfc_cluster,setup_slack_ns,0.006123
 dfc_cluster,synth_cells,10121
 dfc_cluster,timed_endpoints,10245
