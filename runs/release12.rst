@@ -92,3 +92,25 @@ straps now stand at half the M6 pitch (2.7 um).
      - 2.24 mV at ``output2477``
      - 1.46 mV
      - 4.2 mV
+
+Hand-off constraints
+--------------------
+
+The committed SDCs source the sign-off installation's SDC helper and take
+each port delay from ``at_mean_arrival``, which names a reference pin only
+once the clock tree is built and the clocks are propagated. Copied into the
+hand-off, they could not be read without that helper, and in the usual order
+of reading every link budget was taken from the ideal edge. ``make
+handoff-sdc`` (``scripts/handoff_sdc.tcl``) now opens each level and mode on
+its final netlist and SPEF with the tree built, reads the committed SDC and
+writes it back with ``write_sdc``, so that every port delay names its
+reference pin. ``scripts/handoff_sdc_check.tcl`` reads each written SDC alone
+in ``sta`` and compares the port paths' worst slack with the committed SDC's
+at SS and FF. It fails on a copy that still sources the helper and on one
+with a reference pin removed (``tests/cases/handoff_sdc.tcl``).
+
+The reference pin is chosen with all three corners loaded, so one pin serves
+every corner, while sign-off picks the nearest register at each corner on
+its own. On a tile routed from 9b78f17 (the grid of release 1.1), the port
+slack from the resolved SDC differed from sign-off's by 0.07 ps at SS and
+0.23 ps at FF.

@@ -7,37 +7,33 @@ decoder, the link ports and the clock and reset logic (`dfc_cluster`). It is
 built in ASAP7 for a 900 MHz core clock. Work travels as 48-bit tokens over
 two input and two output links to the mesh router that abuts the south edge.
 
-Release 1.1 is commit 3d06c67, built as run rel12: `make signoff` from a
-fresh clone of 3d06c67 with an empty `build/`, which took 6 h 25 min on the
-15-core build machine. Both levels sign off: `dfc_tile` SIGNOFF PASS and
-`dfc_cluster` SIGNOFF PASS, and every project check passed, the IR checks
-and `make handoff` included. The cluster has no pin over the slew limit,
-setup +5.4 ps, hold +4.8 ps, and skew over all registers of 51.1 ps at SS
-and 44.8 ps at FF against 55.6 ps. The RTL is frozen at commit 3a52d62,
-with one reasoned change after it (the crossbar input's buffer, so that no
-clock-gate enable depends on an arbiter's grant). The closure rounds are in
-`runs/closure.rst`.
+Release 1.2 is built as run rel13 from an empty `build/` on the 15-core
+build machine (see Release 1.2 below). Both levels sign off: `dfc_tile`
+SIGNOFF PASS and `dfc_cluster` SIGNOFF PASS on the release commit, with the
+figures recorded from rel13's own databases. Setup is +10.5 ps in the tile
+and +11.6 ps in the cluster at SS, hold +6.5 ps and +3.5 ps at FF, and skew
+over all registers 40.9 ps at SS and 38.1 ps at FF against 55.6 ps. The
+tile's pins meet their budgets of 250 ps and 45 fF in the cluster, and the
+tile's clock insertion is 193.3 ps against 200 ps.
 
-After release 1.1 the tile is closed at electrical budgets for its pins
-(Tile boundary in the specification): at most 250 ps of input transition and
-45 fF of output load at SS. The tile's views carry them as pin limits, so the
-cluster's repair and sign-off now judge the tile pins, which in release 1.1
-read up to 350.3 ps on 50 configuration inputs. To keep the tile's clock
-insertion within its 200 ps budget at these conditions, the tile's flow clones
-the clock gates of its largest banks, and its tree is routed without the
-double-spacing rule. The tile built this way gives SIGNOFF PASS (run w9).
-Release 1.2, one clean `make signoff` of these changes, has not been built
-yet (see Tile boundary below).
+Release 1.2 mends three faults of release 1.1. The tile's select starved a
+sending context whenever non-sending contexts were ready, and now keeps a
+round-robin pointer for each class. Sign-off judged power and IR drop over
+the whole bench run, and now over the peak window, where the tile meets its
+4.2 mV share with M5 straps at half their former pitch. The hand-off SDCs
+could only be read with the sign-off installation's helper, and are now
+resolved from the final layout. The closure rounds before are in
+`runs/closure.rst`, `runs/boundary.rst` and `runs/release12.rst`.
 
 ![Routed cluster](runs/dfc_cluster_route.png)
 
-Routed `dfc_cluster` (run rel12). The eight tiles are the blue blocks and the
+Routed `dfc_cluster` (run rel13). The eight tiles are the blue blocks and the
 band's standard cells are drawn in green along the south edge, without
 fillers and taps; the far-row buffers (one BUFx4f on each net from the band
 to a far-row tile pin) stand in three groups in the row channel, at the tops
 of the vertical channels. The cluster's signal wiring on M2 to M7 is drawn faintly
 in the band, the row channel and the three vertical channels, and the M8 and
-M9 grid is shown by the centre lines of its VDD straps. The routed tile in
+M9 grid is shown by the centre lines of its VDD straps. The routed tile of rel13 in
 `runs/dfc_tile_route.png` is drawn in the same way with its M5 and M6 signal
 wiring, and the placed pictures are beside it.
 
@@ -45,41 +41,42 @@ wiring, and the placed pictures are beside it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, peak workload | 8,000 operations per 1,000 cycles, every context ready | 8,000, 23.25 ready contexts per tile | bench peak_workload, signoff on e3edcfe |
+| Throughput, peak workload | 8,000 operations per 1,000 cycles, every context ready | 8,000, 23.25 ready contexts per tile | bench peak_workload, sign-off in rel13 |
 | Throughput, four acc = acc op k contexts per tile | 8,000 | 8,000 | bench accumulate, feb7e73 |
-| Tile setup at SS, signoff | met | +4.3 ps | rel12, 3d06c67 (rel11 and r1 the same) |
-| Tile hold, signoff, worst corner | met | +6.4 ps at FF | rel12, 3d06c67 (rel11 and r1 the same) |
-| Cluster setup at SS, signoff (tile by its Liberty) | met | +5.4 ps (rel11: +6.1 ps) | rel12, 3d06c67 |
-| Cluster hold, signoff | met | +4.8 ps, met at every corner and mode (rel11: +5.3 ps) | rel12, 3d06c67 |
-| Slew at SS, signoff | at most 320 ps | met at both levels, cluster worst 304.3 ps (release 1.0: cluster 3 pins over, worst 339.8 ps) | rel12, 3d06c67 |
-| Flat timing, both levels' netlists and SPEF | met | setup +4.4 ps at SS; hold +15.1 ps at SS, +9.5 ps at TT, +4.8 ps at FF; shift mode met (rel11: hold +17.9, +11.6, +5.3 ps) | `scripts/flat_timing.tcl`, rel12 |
-| Tile clock insertion delay at SS | 200 ps (budget) | 198.6 ps (slow view), 195.1 to 196.6 ps in the flat check; 191.3 ps with the cloned gates (206.2 ps without, run w7) | r1; flat check in rel12; w9 |
+| Tile setup at SS, signoff | met | +10.5 ps, on the S path (release 1.1: +4.3 ps) | rel13 |
+| Tile hold, signoff, worst corner | met | +6.5 ps at FF | rel13 |
+| Cluster setup at SS, signoff (tile by its Liberty) | met | +11.6 ps (release 1.1: +5.4 ps) | rel13 |
+| Cluster hold, signoff | met | +3.5 ps at FF in shift mode, +4.9 ps in func, met at every corner and mode | rel13 |
+| Slew at SS, signoff | at most 320 ps | met at both levels, cluster worst 302.6 ps, after the ECO split 16 nets from far-row tile outputs (before: 2 pins over, worst 397.1 ps) | rel13 |
+| Flat timing, both levels' netlists and SPEF | met | setup +10.6 ps at SS; hold +19.7 ps at SS, +12.6 ps at TT, +5.9 ps at FF; shift mode met | `scripts/flat_timing.tcl`, rel13 |
+| Tile clock insertion delay at SS | 200 ps (budget) | 193.3 ps (slow view), 187.5 to 187.9 ps in the flat check | rel13 |
 | Slew at the tile inputs in the cluster, SS | 250 ps (budget) | 350.3 ps, 50 configuration pins over, not judged in release 1.1 | `make tile-boundary` on rel12 |
 | Load on the tile outputs in the cluster | 45 fF (budget) | 36.2 fF | `make tile-boundary` on rel12 |
-| Skew over all registers of the cluster | 5% of the period (55.6 ps) | 51.1 ps at SS, 44.8 ps at FF; tiles 9.9 ps after the band at SS, 16.4 ps at FF; near row's tile pins 2.0 ps after the far row's at SS, 3.3 ps at FF (rel11: 48.6 and 42.0 ps; release 1.0: 60.2 ps at SS) | `scripts/clock_skew.tcl`, rel12 |
-| Router markers | none | none at both levels, after the route and after each ECO | rel12 |
-| DRC and LVS, tile | clean | pass | signoff, rel12 |
-| Static IR drop at peak power, tile | 0.6% (4.2 mV) | 2.28 mV VDD, 2.94 mV VSS over the peak window; signoff 1.50 and 1.77 mV at its whole-run 5.665 mW | `make check-ir` on r1 (2679538) with the bench of e3edcfe; signoff on r1's databases with that bench (1441083) |
-| Static IR drop at peak power, cluster, fed at the 20 bumps | 1.8% (12.6 mV) | 5.46 mV VDD, 5.77 mV VSS over the peak window; signoff 4.26 and 4.12 mV at its whole-run 52.60 mW | `make check-ir` on r1 (2679538) with the bench of e3edcfe; signoff on r1's databases with that bench (1441083) |
+| Skew over all registers of the cluster | 5% of the period (55.6 ps) | 40.9 ps at SS, 38.1 ps at FF; tiles 15.5 ps after the band at SS, 19.4 ps at FF (release 1.1: 51.1 and 44.8 ps) | `scripts/clock_skew.tcl`, rel13 |
+| Router markers | none | none at both levels, after the route and after each ECO | rel13 |
+| DRC and LVS, tile | clean | pass | signoff, rel13 |
+| Static IR drop at peak power, tile | 0.6% (4.2 mV) | 2.24 mV VDD, 1.46 mV VSS at 7.938 mW over the peak window (run w9, M5 straps at 5.4 um: 3.83 mV at whole-run power) | signoff, rel13 |
+| Static IR drop at peak power, cluster, fed at the 20 bumps | 1.8% (12.6 mV) | 4.94 mV VDD, 4.90 mV VSS at 73.41 mW over the peak window | signoff, rel13 |
 | Static IR drop, both levels at 1.25 times peak power | 21 mV a rail | 9.52 mV VDD, 10.30 mV VSS (9.87 and 11.02 mV with idle nets at their estimated rates; rel11: 9.47 and 10.32 mV) | `make check-ir` in rel12 (3d06c67) |
-| Peak power at TT | | 72.39 mW over the peak window, 7.80 to 7.88 mW a tile; signoff 5.665 mW a tile and 52.60 mW the cluster averaged over the whole run | `scripts/ir_rails.tcl` on r1 (2679538); signoff on r1's databases with the bench of e3edcfe (1441083) |
+| Peak power at TT | | 73.41 mW for the cluster with its tiles and 7.938 mW a tile, over the bench's peak window (622 to 1,733 ns) | signoff, rel13 |
 | Toggle rates against the probabilistic estimate | at least 90% a unit | frame store read path 100%, crossbar data paths 92% | `make check-activity`, e3edcfe |
-| DRC and LVS, cluster | clean | pass | signoff, rel12 |
-| Tile cells at CONTEXTS 24 | about 26,000 (plan) | 21,361 | synthesis, 3a52d62 |
+| DRC and LVS, cluster | clean | pass | signoff, rel13 |
+| Tile cells at CONTEXTS 24 | about 26,000 (plan) | 20,739 (21,361 with the select of release 1.1) | synthesis, rel13 |
 | Cluster own cells | about 14,000 (plan) | 10,477 | synthesis, 3a52d62 |
-| All levels | about 222,000 (plan) | 181,365 from synthesis, 161,592 counted by signoff (open figure, see below) | synthesis, 3a52d62; signoff, crt4 |
+| All levels | about 222,000 (plan) | 176,389 from synthesis | synthesis, rel13 and 3a52d62 |
 | Tile outline and utilization | 58% at floorplan | 66.96 x 90.72 um, 58.0% at floorplan, 69.0% routed | r1 |
 | Cluster aspect ratio | about 1.3:1 | 1.297:1 (284.3 x 219.2 um, 62,320 um2) | r1 |
 | Channels between tiles | at most 12 um | 4.32 um (x), 6.48 um (y) | `scripts/check_routed.tcl` on r1 |
 | Routing layers | tile M1 to M6, cluster M1 to M7, M8 and M9 supply only | as specified | `scripts/check_routed.tcl` on r1 |
 | Pins | south edge only, router's order | south edge, router's order | `scripts/check_tile.tcl`, `scripts/check_cluster_floorplan.tcl` |
 | Mutants caught | 85% of 30, 70% of 20 control | 30 of 30 (one more proved equivalent), 20 of 20 | signoff mutants, rel12 |
-| Coverage | 90% of lines and branches | 205 of 205 lines, 100 of 100 branches | signoff coverage, rel12 |
+| Coverage | 90% of lines and branches | 213 of 213 lines, 105 of 105 branches | signoff coverage, rel13 |
 | SLVT share | at most 25% | 0% at both levels (LVT only) | `scripts/slvt_share.tcl` on r1 |
 
 No legal CONTEXTS brings the tile to the planned 26,000 cells: 24, the upper
-limit, gives 21,361 (Tile sizing by synthesis, in runs/). The all-levels count
-is therefore about 181,000 against the 222,000 of the plan. The cause is that
+limit, gives 20,739 (21,361 before the select's two classes; Tile sizing by
+synthesis, in runs/). The all-levels count is therefore about 176,000 against
+the 222,000 of the plan. The cause is that
 the plan's per-tile estimate exceeds what the function needs, and no logic is
 added to reach a size.
 
@@ -181,18 +178,17 @@ signature.
 
 ## Sign-off
 
-`signoff run` in release 1.1's run rel12 (see Release 1.1): both levels
-give SIGNOFF PASS. Every check passed, DRC, LVS, IR, gate simulation,
-setup, hold, slew, port skew and the recorded figures (`record`) included,
-with nothing in `signoff/pending`. The sign-off record is in
-`runs/signoff.rst`, and the closure rounds in `runs/closure.rst`.
+`signoff run` on release 1.2's run rel13 (see Release 1.2): both levels give
+SIGNOFF PASS on the release commit. Every check passed, DRC, LVS, IR at the
+power of the peak window, gate simulation, setup, hold, slew, port skew and
+the recorded figures (`record`) included, with nothing in
+`signoff/pending`. The sign-off record is in `runs/signoff.rst` and
+`runs/release12.rst`, and the closure rounds in `runs/closure.rst`.
 
 The project's own checks on the final layout stand beside it, each with its
 bad inputs (`tests/run_project_checks.sh`, `tests/run_flat_checks.sh`,
 `tests/run_routed_checks.sh`, `tests/run_handoff_checks.sh`,
-`tests/run_ir_checks.sh`). In rel12 every one passed, the skew at SS, the
-flat checks' good skew case and the IR checks' one-bump case included, and
-each bad input failed as its case expects.
+`tests/run_ir_checks.sh`). Release 1.2 gives their outcome in rel13.
 
 ## Release 1.0
 
@@ -271,41 +267,31 @@ with the large clock gates cloned the insertion came to 191.3 ps. The tile
 of w9 gives SIGNOFF PASS (27 passed, `record` included), setup +7.2 ps and
 hold +4.7 ps.
 
-Release 1.2 needs one clean `make signoff` of the current commit, which
-has not run: the tie placement and the cloned gates have not yet been
-built into a cluster. The record in `runs/signoff.csv` is release 1.1's;
-the w9 tile passes it, and whether the new cluster does is not known.
+Release 1.2 (run rel13) is the first cluster built with the tie placement
+and the cloned gates. Its sign-off judged every tile pin against the
+budgets and found none over them.
 
 ## Open items
 
-- Skew over all registers is 51.1 ps at SS in rel12 against 55.6 ps, a
-  margin of 4.5 ps (48.6 ps in rel11). It runs from the band's earliest
-  register (440.9 ps) to the latest register of u_tile2 (492.0 ps). Each
-  tile spreads its own registers over 45.2 ps, so the margin is the tiles'
-  pin spread (4.1 ps at SS in rel12) and where the band falls (tiles' mean
-  9.9 ps after the band's). The branch trim balances the pins and does not
-  see the band. A trim with the band in its cost (cr5) gave the same
-  48.2 ps on base1's route and is not in the flow.
-- The tile rows: at the final extraction of rel12 the near row's clock
-  pins lie 2.0 ps after the far row's at SS and 3.3 ps at FF, over the
-  3 ps that the closure round aimed at (rel11: -0.1 and +1.4 ps). The ECO
-  plans the trim on the routed wires before it reroutes the changed nets;
-  the reroute then put the pins 6 to 9 ps later than the trim reckoned
-  (255.9 to 257.6 ps at SS, against 262.1 to 266.2 ps) and not evenly. A
-  second measurement after the reroute is not in the flow.
 - Slew: two high-fanout crossbar nets (42 and 46 loads) read up to 325 ps
   at their far loads in cr1, and 304 ps in cr2, with drivers under 110 ps;
   their routed resistance gives 2.8 times the estimated slew. rel12 met the
-  limit, but nothing in the flow guards them: splitting them in the ECO
-  (cr3) left the router with 453 markers, and a fanout limit at placement
+  limit, and so did rel13 (worst 302.6 ps), but nothing in the flow guards
+  them. The ECO splits only the nets that a tile output drives; splitting
+  every such net in the ECO (cr3) left the router with 453 markers, and a fanout limit at placement
   (cr4) met it by a scan of the load pins but cost 33.7 ps of setup after
   the tree, recovered at global route; cr4 was not signed off.
-- Tile boundary: release 1.2 has not been built. The budgets, the pin
-  limits, the cloned clock gates and the tree without the clock rule are
-  committed, and the tile built with them gives SIGNOFF PASS (w9), but the
-  cluster has only been built around w7's tile (see Tile boundary), and
-  no clean `make signoff` of the current commit has run. The hand-off
-  timing reports in `runs/timing_reports.rst` are still run r1's.
+- The tile's worst IR node is still at the south-east output buffers
+  (`output2477`, 2.24 mV of the 4.2 mV share in rel13), which drive the
+  45 fF budget of each output.
+- The tile's routed signal wire fell from 172,488 um (release 1.1's record,
+  which run w9 also met) to 150,099 um in rel13, and its synthesized cells
+  from 21,361 to 20,739. Both changes came with the select's two classes and
+  the M5 grid at 2.7 um, and the share of each was not isolated.
+- The hand-off SDCs name one reference pin for all corners, chosen with all
+  three loaded, while sign-off picks the nearest register at each corner.
+  On a tile routed from 9b78f17 the port slack from the resolved SDC
+  differed from sign-off's by 0.07 ps at SS and 0.23 ps at FF.
 - Tool: sign-off's `sdc` check requires a driving cell on every tile input
   for both edges, and OpenSTA then ignores `set_input_transition`, so the
   committed tile SDCs keep the BUFx2 driver and sign-off times the tile with
@@ -313,20 +299,10 @@ the w9 tile passes it, and whether the new cluster does is not known.
   budget instead, and the flat timing check times the tile inside the
   cluster with the slews that the cluster really delivers. No sign-off check
   fails on this, so it has no pending row.
-- The tile's static drop at sign-off rose from 1.77 mV in rel12 to 3.83 mV
-  (0.547%) in w7 to w9, against 4.2 mV (0.6%). The worst node moved to the
-  south-east corner, at the output buffers (`output2033`), whose vias to
-  M6 carry twice rel12's current. These buffers now drive the 45 fF budget
-  that the SDC hangs on each output, and sign-off counts that switching
-  current in the tile.
-- Sign-off averages power over the whole bench run (52.74 mW for the
-  cluster in rel12), which includes the loading of the links before the peak window
-  (72.39 mW), so its IR figures are below the project's. The project's IR
-  check (runs/ir.rst) covers the peak window at 1.25 times.
 - The project's check of bad inputs for the flat checks
   (`tests/run_flat_checks.sh`) runs the skew check on the real layout as its
   good case, so it reports that case as a miss whenever the skew misses (it
-  passed in rel11 and rel12).
+  passed in rel11 and rel12, and the skew itself passed in rel13).
 - In the peak workload the crossbar's token slot field never toggles and its
   tag field reaches 80% of the estimate, so the crossbar units stay at 92%
   (see Switching activity in the specification).
