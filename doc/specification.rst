@@ -511,26 +511,19 @@ The IR limit is shared between the two levels, because their drops add.
      - 0.6% = 4.2 mV
    * - Cluster share, from the bumps to the tile pins and the band cells
      - 1.8% = 12.6 mV
-   * - Tile drop at peak power, measured
-     - 0.42% = 2.94 mV on VSS and 0.33% on VDD at 7.80 to 7.88 mW a tile (run r1 on
-       2679538, peak window)
-   * - Cluster drop at peak power, measured
-     - 0.82% = 5.77 mV on VSS and 0.78% on VDD at 72.39 mW, fed at the bumps
-       (run r1 on 2679538, peak window)
-   * - Both levels at 1.25 times peak power, measured
-     - 10.88 mV on VSS and 9.68 mV on VDD, each level's worst added (run r1 on
-       2679538)
-   * - Sign-off's figures at its power, tile and cluster
-     - 1.77 and 4.12 mV on VSS, 1.50 and 4.26 mV on VDD, at 5.665 and 52.60 mW
-       averaged over the whole bench run (r1's databases of 2679538, bench of
-       e3edcfe)
+   * - Tile drop at peak power, sign-off
+     - 0.32% = 2.24 mV on VDD and 1.46 mV on VSS at 7.938 mW (run rel13)
+   * - Cluster drop at peak power, sign-off
+     - 0.71% = 4.94 mV on VDD and 4.90 mV on VSS at 73.41 mW, fed at the
+       bumps (run rel13)
 
-Sign-off computes the drop at the power of the peak workload, which is why
-the shares are set at 1.0 times. It averages that power over the whole bench
-run, so the measured rows come from the project's own analysis over the
-peak window of the bench of e3edcfe (``make check-ir``), with the gate-level
-activity of both final netlists. The drop at a tile's cells is its own drop
-from its M6 pins added to the cluster's drop at that tile.
+Sign-off computes each level's drop at the power of the peak workload, which
+is why the shares are set at 1.0 times. It counts the activity of the bench's
+peak_workload run from peak_window_start_ns to peak_window_end_ns, the window
+that the bench prints (622 to 1,733 ns), and holds each level to its share.
+The project's own analysis (``make check-ir``) adds both levels
+at 1.25 times over the same window. The drop at a tile's cells is its own
+drop from its M6 pins added to the cluster's drop at that tile.
 
 Timing budgets
 ==============
