@@ -438,3 +438,47 @@ The commit is the one whose files the run used.
      - 1,978
      - b504cb8
      - runs/boundary.rst
+   * - rel13 (tile)
+     - dfc_tile
+     - ``make signoff`` from a fresh clone with an empty ``build/``: two-class select, M5 straps at 2.7 um; SIGNOFF PASS, 27 passed, ``record`` renewed on it (power over the peak window 7.938 mW); IR 2.24 mV; insertion 193.3 ps; detailed route 5 min
+     - +10.5
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 3,998
+     - f05dc8e
+     - runs/release12.rst
+   * - rel13 (cluster, first ECO)
+     - dfc_cluster
+     - same run: sign-off failed ``electrical`` on two far-row tile outputs at the band's input registers (397.1 and 368.4 ps at SS); stopped for the ECO's tile-output split
+     - +10.7 (ECO estimate)
+     -
+     -
+     - 0
+     - 0
+     -
+     - f05dc8e
+     - runs/release12.rst
+   * - rel13 (cluster, second ECO)
+     - dfc_cluster
+     - the same build from the ECO at 3250514: 16 tile-output nets split, but the ECO's repair ran on placement estimates and sign-off failed setup at -19.6 ps (6 endpoints)
+     - -19.6
+     - -54.8
+     -
+     - 0
+     - 0
+     -
+     - 3250514
+     - runs/release12.rst
+   * - rel13 (cluster)
+     - dfc_cluster
+     - the same build from the ECO at 614e060, extraction read again after the split: every check passed but ``record`` on power over the peak window (73.41 mW), renewed; skew 40.9 ps at SS and 38.1 ps at FF
+     - +11.6
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 1,975
+     - 614e060
+     - runs/release12.rst
