@@ -2254,6 +2254,220 @@ module dfc_cluster_tb;
       end
   endtask
 
+  // round-robin order among sending contexts
+  //
+  // each set is made ready on every tile at once by one template write, and its
+  // contexts keep slot 0, so the whole set is ready whenever a send is allowed.
+  // the tile's tokens must then follow the set in cyclic order from the context after
+  // the tile's last sender. the sets were chosen by fault simulation of the select so
+  // that a lost term at any bit of any doubling step, in both prefix networks of the
+  // sending class, changes the order within two rounds of some set.
+
+  localparam int SPREAD_HOLD = 12;
+  localparam int SPREAD_IDLE = 13;
+  localparam int SPREAD_SETS = 60;
+  localparam logic [23:0] SPREAD [SPREAD_SETS] = '{
+    24'h000080, 24'h000200, 24'h002000, 24'h008000, 24'h080000, 24'h200000, 24'h400000, 24'h800000,
+    24'h000003, 24'h000201, 24'h020001, 24'h001040, 24'h000180, 24'h010100, 24'h040400, 24'h080800,
+    24'h011000, 24'h104000, 24'h018000, 24'h110000, 24'h220000, 24'h140000, 24'h180000, 24'h500000,
+    24'h600000, 24'h004003, 24'h010003, 24'h040003, 24'h100003, 24'h080005, 24'h400005, 24'h008021,
+    24'h080801, 24'h002006, 24'h02000a, 24'h080018, 24'h200018, 24'h040028, 24'h100030, 24'h010110,
+    24'h200060, 24'h0400c0, 24'h400300, 24'h020600, 24'h040c00, 24'h103000, 24'h206000, 24'h40c000,
+    24'h4c0000, 24'h080403, 24'h100805, 24'h401005, 24'h930000, 24'hf00000, 24'hfe0000, 24'h24924c,
+    24'haaaaa0, 24'h555554, 24'hfff800, 24'hffffff
+  };
+
+  logic [31:0] spread_value [TILES][CONTEXTS];
+  int spread_last [TILES];
+
+  function automatic template_t hold_send_template(int p);
+    return make_template(OP_PASS, 0, 1, 0, 1, 0, 0, 1, OTHER_CLUSTER, p, 0);
+  endfunction
+
+  // first member of the set after context c, wrapping around (the lowest for c = -1)
+  function automatic int next_member(logic [23:0] set, int c);
+    for (int n = 1; n <= CONTEXTS; n++)
+      if (set[(c + n) % CONTEXTS])
+        return (c + n) % CONTEXTS;
+    return -1;
+  endfunction
+
+  // contexts leaving the set are initialized to the idle template, which clears slot 0
+  task automatic spread_members(logic [23:0] old_set, logic [23:0] new_set);
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int p = 0; p < TILES; p++)
+        if (old_set[c] && !new_set[c])
+          send_init(link_of_tile(p), p, c, SPREAD_IDLE);
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int p = 0; p < TILES; p++)
+        if (new_set[c] && !old_set[c])
+          send_init(link_of_tile(p), p, c, SPREAD_HOLD);
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int p = 0; p < TILES; p++)
+        if (new_set[c] && !old_set[c])
+          send_data(link_of_tile(p), p, c, 0, spread_value[p][c]);
+    wait_idle(0);
+  endtask
+
+  task automatic spread_check(int p, logic [23:0] set, int mark, int least, bit any_start);
+    int l;
+    int want;
+    int count;
+    bit wrong;
+    l = link_of_tile(p);
+    want = next_member(set, spread_last[p]);
+    count = 0;
+    wrong = 0;
+    for (int n = mark; n < got_token[l].size(); n++) begin
+      token_t seen;
+      seen = got_token[l][n];
+      if (seen.pe != p)
+        continue;
+      if (count == 0 && any_start && seen.tag < CONTEXTS && set[seen.tag])
+        want = seen.tag;
+      if (seen.tag != want && !wrong) begin
+        fail($sformatf("tile %0d, senders %06h: token %0d from context %0d, expected context %0d",
+                       p, set, count, seen.tag, want));
+        wrong = 1;
+      end
+      expect_token(l, out_token(p, want, 0, spread_value[p][want]));
+      spread_last[p] = want;
+      want = next_member(set, want);
+      count++;
+    end
+    if (count < least)
+      fail($sformatf("tile %0d, senders %06h: %0d tokens, expected at least %0d", p, set, count, least));
+  endtask
+
+  // the set runs for at least two rounds on every tile, four tiles sharing each link
+  task automatic spread_run(logic [23:0] set, bit any_start = 0);
+    int mark [2];
+    int least;
+    for (int l = 0; l < 2; l++)
+      mark[l] = got_token[l].size();
+    for (int p = 0; p < TILES; p++)
+      send_template(link_of_tile(p), p, SPREAD_HOLD, hold_send_template(p));
+    wait_idle(0);
+    least = 2 * $countones(set) + 1;
+    tick(6 * least + 20);
+    for (int p = 0; p < TILES; p++)
+      send_template(link_of_tile(p), p, SPREAD_HOLD, stop_template());
+    wait_idle(60);
+    for (int p = 0; p < TILES; p++)
+      spread_check(p, set, mark[link_of_tile(p)], least, any_start);
+  endtask
+
+  task automatic spread_setup();
+    feed_model = 0;
+    for (int p = 0; p < TILES; p++) begin
+      spread_last[p] = -1;
+      for (int c = 0; c < CONTEXTS; c++)
+        spread_value[p][c] = $urandom;
+      send_template(link_of_tile(p), p, SPREAD_HOLD, stop_template());
+      send_template(link_of_tile(p), p, SPREAD_IDLE, stop_template());
+    end
+  endtask
+
+  task automatic test_select_order();
+    logic [23:0] members;
+    spread_setup();
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int p = 0; p < TILES; p++)
+        send_init(link_of_tile(p), p, c, SPREAD_IDLE);
+    wait_idle();
+    members = '0;
+    foreach (SPREAD[i]) begin
+      spread_members(members, SPREAD[i]);
+      members = SPREAD[i];
+      spread_run(members, i == 0);
+    end
+    spread_members(members, '0);
+    check_outputs();
+    $display("select order: %0d sets of senders on every tile", SPREAD_SETS);
+  endtask
+
+  // first grants after reset
+  //
+  // neither class has a last granted context after a reset, so all 24 senders, made
+  // ready at once, must start at context 0. the non-sending class is tested in the same
+  // way with every context writing slot 2 once, and a probe token for slot 2 of each
+  // context lands one edge after its local write. the local write wins a tie, so a
+  // context issued later than its turn keeps its own value instead of the probe's.
+  // a second reset then follows a non-sending grant, and a sender and a non-sender
+  // made ready in the same cycle must issue the non-sender first.
+
+  task automatic test_select_reset();
+    template_t once_word;
+    logic [31:0] probe [TILES][CONTEXTS];
+    logic [31:0] value [TILES];
+    int from;
+    int reset_end;
+    int start;
+
+    once_word = make_template(OP_PASS, 0, 0, 0, 0, 1, 2, 0, 0, 0, 0);
+
+    // all senders
+    pulse_reset(0, from, reset_end);
+    wait_until(router_reset_until);
+    spread_setup();
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int p = 0; p < TILES; p++)
+        send_init(link_of_tile(p), p, c, SPREAD_HOLD);
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int p = 0; p < TILES; p++)
+        send_data(link_of_tile(p), p, c, 0, spread_value[p][c]);
+    wait_idle();
+    spread_run('1);
+    check_outputs();
+
+    // all non-senders. tile 2b writes its template on link_in0 and gets its probes on
+    // link_in1, tile 2b+1 the other way round one cycle later
+    start = plan(10);
+    for (int b = 0; b < TILES / 2; b++) begin
+      for (int j = 0; j < 2; j++)
+        send_template(j, 2 * b + j, SPREAD_HOLD, once_word, start + 30 * b + j);
+      for (int j = 0; j < 2; j++)
+        for (int c = 0; c < CONTEXTS; c++) begin
+          probe[2 * b + j][c] = $urandom;
+          send_data(1 - j, 2 * b + j, c, 2, probe[2 * b + j][c], start + 30 * b + j + 5 + c);
+        end
+    end
+    wait_idle(20);
+    for (int p = 0; p < TILES; p++)
+      send_template(link_of_tile(p), p, SPREAD_HOLD, readout_template(p, 2));
+    for (int p = 0; p < TILES; p++)
+      for (int c = 0; c < CONTEXTS; c++)
+        expect_token(link_of_tile(p), out_token(p, c, 2, probe[p][c]));
+    wait_idle(60);
+    check_outputs();
+
+    // a non-sending grant last, then the turn after reset
+    for (int p = 0; p < TILES; p++) begin
+      send_template(link_of_tile(p), p, SPREAD_HOLD, once_word);
+      send_data(link_of_tile(p), p, 0, 0, $urandom);
+    end
+    wait_idle(20);
+    pulse_reset(0, from, reset_end);
+    wait_until(router_reset_until);
+    for (int p = 0; p < TILES; p++) begin
+      value[p] = $urandom;
+      send_template(link_of_tile(p), p, SPREAD_HOLD, stop_template());
+      send_template(link_of_tile(p), p, SPREAD_IDLE, once_word);
+      send_init(link_of_tile(p), p, 9, SPREAD_HOLD);
+      send_init(link_of_tile(p), p, 4, SPREAD_IDLE);
+      send_data(link_of_tile(p), p, 9, 0, value[p]);
+    end
+    wait_idle();
+    start = plan(10);
+    for (int p = 0; p < TILES; p++) begin
+      send_template(0, p, SPREAD_HOLD, pass_template(p, 0), start + p);
+      send_data(1, p, 4, 0, $urandom, start + p);
+      expect_token(link_of_tile(p), out_token(p, 9, 0, value[p]), start + p + LINK_TO_LINK + 1);
+    end
+    wait_idle(30);
+    check_outputs();
+  endtask
+
   // test mode
   //
   // after a reset on core_clk the cluster runs on scan_clk with test_mode at 1 and
@@ -2360,7 +2574,7 @@ module dfc_cluster_tb;
     case (test)
       "peak_workload": test_peak_workload();
       "accumulate": test_accumulate();
-      // the select test shares the latency run, since the bench allows twelve runs
+      // select tests share runs, since the bench allows twelve
       "latency": begin
         test_latency();
         test_select_share();
@@ -2370,9 +2584,15 @@ module dfc_cluster_tb;
       "backpressure": test_backpressure();
       "collision": test_collision();
       "review": test_review();
-      "reset": test_reset();
+      "reset": begin
+        test_reset();
+        test_select_reset();
+      end
       "sweep": test_sweep();
-      "order": test_order();
+      "order": begin
+        test_order();
+        test_select_order();
+      end
       "scan_clock": test_scan_clock();
       default: fail($sformatf("unknown test %s", test));
     endcase
