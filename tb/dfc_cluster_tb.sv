@@ -2458,11 +2458,13 @@ module dfc_cluster_tb;
       send_data(link_of_tile(p), p, 9, 0, value[p]);
     end
     wait_idle();
+    // tiles two cycles apart, so that an early token cannot meet the one of the tile
+    // before it at the link output and be held back into its expected cycle
     start = plan(10);
     for (int p = 0; p < TILES; p++) begin
-      send_template(0, p, SPREAD_HOLD, pass_template(p, 0), start + p);
-      send_data(1, p, 4, 0, $urandom, start + p);
-      expect_token(link_of_tile(p), out_token(p, 9, 0, value[p]), start + p + LINK_TO_LINK + 1);
+      send_template(0, p, SPREAD_HOLD, pass_template(p, 0), start + 2 * p);
+      send_data(1, p, 4, 0, $urandom, start + 2 * p);
+      expect_token(link_of_tile(p), out_token(p, 9, 0, value[p]), start + 2 * p + LINK_TO_LINK + 1);
     end
     wait_idle(30);
     check_outputs();
