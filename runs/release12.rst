@@ -114,3 +114,89 @@ every corner, while sign-off picks the nearest register at each corner on
 its own. On a tile routed from 9b78f17 (the grid of release 1.1), the port
 slack from the resolved SDC differed from sign-off's by 0.07 ps at SS and
 0.23 ps at FF.
+
+Cluster ECO: far-row tile outputs
+---------------------------------
+
+The first sign-off of rel13's cluster failed ``electrical`` on two pins:
+
+.. code-block:: text
+
+   fail slew/func/SS: 2 pins over; worst u_xbar.u_input7.port_data[36]$_DFF_P_/D 0.3971 ns (at most 0.32),
+        u_xbar.u_input7.port_data[33]$_DFF_P_/D 0.3681 ns (at most 0.32)
+
+Each is a token output of ``u_tile7`` in the far row, wired straight to its
+input register in the band, about 100 um away. The tile's output buffer
+can't be sized from the cluster, and repair_design judges the net from
+placement, where it passes. The ECO now splits each net that a tile output
+drives and whose load stays over 288 ps on the extracted wires, with a
+BUFx4f two rows below the tile pin (``eco_split_tile_outputs``). In rel13
+this split 16 nets of ``u_tile5`` to ``u_tile7``, from 288.4 to 397.1 ps.
+
+The second ECO then signed off at -19.6 ps of setup on a band path
+(``u_xbar.u_input3.port_data[39]`` to ``u_xbar.u_output4.out_data[19]``,
+6 endpoints) that the first ECO had sized to pass. ``insert_buffer`` had
+left the whole design on placement estimates, so repair_timing found no
+miss. The extraction is now read again after the split, and the third ECO
+sized the same path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster ECO
+     - Commit
+     - Worst slew at SS
+     - Setup at SS
+     - Sign-off
+   * - First, sizing only
+     - f05dc8e
+     - 397.1 ps, 2 pins over
+     - met
+     - FAIL ``electrical``, ``record``
+   * - Second, split on estimates
+     - 3250514
+     - met
+     - -19.6 ps
+     - FAIL ``slack``, ``record``
+   * - Third, split and extraction read again
+     - 614e060
+     - 302.6 ps
+     - +11.6 ps
+     - FAIL ``record`` (power), renewed
+
+Sign-off of rel13
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - dfc_tile
+     - dfc_cluster
+   * - Setup at SS
+     - +10.5 ps
+     - +11.6 ps
+   * - Hold, worst corner
+     - +6.5 ps (FF)
+     - +3.5 ps (FF, shift)
+   * - Power over the peak window
+     - 7.938 mW
+     - 73.41 mW
+   * - IR drop, VDD and VSS
+     - 2.24 and 1.46 mV (4.2 mV share)
+     - 4.94 and 4.90 mV (12.6 mV share)
+   * - Cell area
+     - 3,998.2 um2
+     - 1,974.5 um2
+   * - Signal wire
+     - 150,099 um
+     - 258,277 um
+   * - Router markers
+     - 0
+     - 0
+
+The project's flat timing passed at every corner in both modes (setup
++10.6 ps at SS, hold +5.9 ps at FF), and the skew over all registers was
+40.9 ps at SS and 38.1 ps at FF against 55.6 ps. The tiles' registers sit
+15.5 ps after the band's at SS, and each tile's clock insertion in the flat
+check is 187.5 to 187.9 ps.

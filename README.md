@@ -240,6 +240,27 @@ stopped on its 8-bit palette at 127.2 mV before its FAIL line. Commit
 3d06c67 carries the empty pending list, the cluster's figures recorded on
 rel11's `build/` with `--record`, and the map's fix (c3cf04c).
 
+## Release 1.2
+
+Release 1.2 is the commit that carries this section, built as run rel13 on
+the 15-core, 47 GiB build machine with no other layout run on it. rel13
+started as `make signoff` from a fresh clone of f05dc8e with an empty
+`build/` at 10:49 UTC on 2026-12-25. The tile was built and signed off from
+that clone; its detailed route took 5 minutes. The cluster's first sign-off
+failed `electrical` on two far-row tile outputs, so the cluster's ECO was
+changed twice and the same `build/` was made again with `make signoff` at
+3250514 and at 614e060, each time from the cluster's ECO stage on, since no
+earlier stage's inputs had changed (runs/release12.rst). The third pass
+started at 13:46 and built the final cluster. Its sign-off failed only
+`record`, on power over the peak window (73.41 mW against release 1.1's
+52.76 mW over the whole run), and the figure was renewed on rel13's
+databases. The release's verdicts come from `signoff run` of both levels on
+a fresh clone of the release commit, reading rel13's `build/`.
+
+A single `make signoff` of the release commit from an empty `build/` has
+not run. The flow of the release commit is the flow that made rel13's
+final stages, and its earlier stages are unchanged since f05dc8e.
+
 ## Tile boundary
 
 The tile's pins now have budgets at SS: 250 ps of input transition and
