@@ -126,12 +126,13 @@ Other targets:
 | `make tile-final`, `make tile-views` | tile GDS, and its LEF and Liberty at SS, TT and FF, one corner a session |
 | `make cluster-final` | cluster tree (two sessions), route, GDS with the tile's GDS merged |
 | `make signoff` | every level to GDS, `signoff run` on both levels, the project's checks on the final layout, the hand-off views, and a summary of the verdicts |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/`, the SDCs resolved from the final layout (`make handoff-sdc`) so that any timer reads them |
 | `make tile-eco`, `make cluster-eco` | the ECO stage on the routed database: extraction, then setup, hold and slew repair with only the changed nets routed again (part of the flow, before the GDS); in the cluster a planning step first sizes the tile branch's row buffers and the slow drivers on the extracted wires |
 | `make tile-boundary` | slew at every tile input and load on every tile output of the routed cluster at SS and FF in both modes, against the budgets, in `build/boundary/` |
 | `make compare-builds BUILD_A=... BUILD_B=...` | the cluster's stage databases of two builds compared by content, and the first stage that differs |
 | `make cluster-far-row` | placement estimate against extraction for the far-row nets and their row-channel buffers, in `build/dfc_cluster/far_row_nets.txt` |
 | `make route-images` | the routed pictures in `runs/`, from each level's GDS |
+| `python3 scripts/select_sets.py [--check]` | the testbench's table of sender sets for the select order test, chosen so that every prefix-network fault that can change a grant is caught; `--check` verifies the committed table (about 6 minutes to generate, 1 second to check) |
 | `make ir-results`, `make ir-image` | gate-level activity of the peak workload on both final netlists, each level's power and static drop with the tiles inside the cluster fed at the bumps, the report in `build/ir/`, and the drop map in `runs/` (about 28 minutes, see runs/ir.rst) |
 | `make model` | protocol model checking, outside CI |
 | `make adopt-build` | signatures for a restored `build/`, without running a stage |
@@ -143,7 +144,7 @@ checks. On the current 15-core build machine the tile's detailed route
 took 85 minutes on ten threads in r1 and about 105 in base1, and the
 cluster's 39 minutes on eight in r1 and about 60 in cr1, the longer times
 with other runs sharing the machine. Without the clock tree's double-spacing rule the
-tile's detailed route took 11 minutes in w9.
+tile's detailed route took 11 minutes in w9 and 5 minutes in rel13.
 
 A flow stage is decided by the content of its inputs rather than their dates.
 Each stage has a signature in `build/dfc_tile/.sig/` or
