@@ -37,5 +37,9 @@ $openroad tests/cases/slvt_heavy.tcl > $logs/slvt_heavy_make.log 2>&1
 expect pass slvt_tile $openroad scripts/slvt_share.tcl
 expect fail slvt_heavy sh -c "cat $logs/slvt_heavy_make.log; SLVT_ODB=$CHECKS_BUILD/cases/slvt_heavy.odb $openroad scripts/slvt_share.tcl"
 
+# select order sets of the testbench
+expect pass select_sets python3 scripts/select_sets.py --check tb/dfc_cluster_tb.sv
+expect fail select_sets_short sh -c "echo case ready; python3 scripts/select_sets.py --check tests/cases/select_sets_short.sv"
+
 echo "$misses missed"
 [ $misses -eq 0 ]
