@@ -59,6 +59,33 @@ link_out0 is held, and checks that every accumulator issues. With that
 mutant planted by hand the old bench passed and the new one fails, and so it
 does at each of the 24 context numbers.
 
+The cluster's mutation check in rel13 left three survivors in the new
+select, all caught by the bench now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Test that catches it
+   * - Bit 11 of the non-sending pointer's reset value inverted
+     - Reset run: all 24 contexts made ready as non-senders at once must
+       issue in order from context 0, shown by a probe token timed one edge
+       after each expected local write, whose value a late write would keep
+   * - One term of the sending class's masked prefix network stuck at 0
+     - Order run: 62 sets of always-ready senders on all eight tiles, each
+       tile's tokens in exact cyclic order; the sets come from
+       ``scripts/select_sets.py``, which shows that every one of the 1,333
+       faults of the sending class's two prefix networks that can change a
+       grant is caught from every pointer (107 faults can't change one)
+   * - The class turn left out of the reset (control)
+     - Reset run: a sender made ready in the cycle that a non-sender is must
+       leave exactly one cycle after its earliest cycle
+
+Bit 0 of either pointer's reset value can't change a grant. The
+non-sending class's prefix networks are exercised only by the reset run's
+first round, because a non-sending grant makes no token and its order shows
+only in the timing of frame writes.
+
 IR drop at the power of the peak workload
 -----------------------------------------
 
