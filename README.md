@@ -310,6 +310,11 @@ budgets and found none over them.
   which run w9 also met) to 150,099 um in rel13, and its synthesized cells
   from 21,361 to 20,739. Both changes came with the select's two classes and
   the M5 grid at 2.7 um, and the share of each was not isolated.
+- The bench checks the exact grant order of sending contexts (every fault
+  of the sending class's prefix networks that can change a grant is
+  caught), but the non-sending class's order only in the first round after
+  reset. A non-sending grant makes no token, so its order shows only in the
+  timing of frame writes, and no test times them beyond that round.
 - The hand-off SDCs name one reference pin for all corners, chosen with all
   three loaded, while sign-off picks the nearest register at each corner.
   On a tile routed from 9b78f17 the port slack from the resolved SDC
