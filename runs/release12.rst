@@ -227,3 +227,17 @@ The project's flat timing passed at every corner in both modes (setup
 40.9 ps at SS and 38.1 ps at FF against 55.6 ps. The tiles' registers sit
 15.5 ps after the band's at SS, and each tile's clock insertion in the flat
 check is 187.5 to 187.9 ps.
+
+Release verdict
+---------------
+
+``signoff run`` of both levels on a fresh clone of ee3623b, with ``build/``
+linked to rel13's, each level into a folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS dfc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfc_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both mutation checks caught 30 of 30 mutants and 20 of 20 control mutants.
+The lock is not applicable in a clone outside the project's own checkout.

@@ -7,9 +7,9 @@ decoder, the link ports and the clock and reset logic (`dfc_cluster`). It is
 built in ASAP7 for a 900 MHz core clock. Work travels as 48-bit tokens over
 two input and two output links to the mesh router that abuts the south edge.
 
-Release 1.2 is built as run rel13 from an empty `build/` on the 15-core
-build machine (see Release 1.2 below). Both levels sign off: `dfc_tile`
-SIGNOFF PASS and `dfc_cluster` SIGNOFF PASS on the release commit, with the
+Release 1.2 is commit ee3623b, built as run rel13 from an empty `build/` on
+the 15-core build machine (see Release 1.2 below). Both levels sign off:
+`dfc_tile` SIGNOFF PASS and `dfc_cluster` SIGNOFF PASS on ee3623b, with the
 figures recorded from rel13's own databases. Setup is +10.5 ps in the tile
 and +11.6 ps in the cluster at SS, hold +6.5 ps and +3.5 ps at FF, and skew
 over all registers 40.9 ps at SS and 38.1 ps at FF against 55.6 ps. The
@@ -69,7 +69,7 @@ wiring, and the placed pictures are beside it.
 | Channels between tiles | at most 12 um | 4.32 um (x), 6.48 um (y) | `scripts/check_routed.tcl` on r1 |
 | Routing layers | tile M1 to M6, cluster M1 to M7, M8 and M9 supply only | as specified | `scripts/check_routed.tcl` on r1 |
 | Pins | south edge only, router's order | south edge, router's order | `scripts/check_tile.tcl`, `scripts/check_cluster_floorplan.tcl` |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30 (one more proved equivalent), 20 of 20 | signoff mutants, rel12 |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30 (one more proved equivalent), 20 of 20 at both levels; rel13's layout sign-off had left 3 survivors in the new select, since caught by the bench | signoff mutants, release verdict on ee3623b |
 | Coverage | 90% of lines and branches | 213 of 213 lines, 105 of 105 branches | signoff coverage, rel13 |
 | SLVT share | at most 25% | 0% at both levels (LVT only) | `scripts/slvt_share.tcl` on r1 |
 
@@ -243,7 +243,7 @@ rel11's `build/` with `--record`, and the map's fix (c3cf04c).
 
 ## Release 1.2
 
-Release 1.2 is the commit that carries this section, built as run rel13 on
+Release 1.2 is commit ee3623b with the records that follow it, built as run rel13 on
 the 15-core, 47 GiB build machine with no other layout run on it. rel13
 started as `make signoff` from a fresh clone of f05dc8e with an empty
 `build/` at 10:49 UTC on 2026-12-25. The tile was built and signed off from
@@ -256,7 +256,10 @@ started at 13:46 and built the final cluster. Its sign-off failed only
 `record`, on power over the peak window (73.41 mW against release 1.1's
 52.76 mW over the whole run), and the figure was renewed on rel13's
 databases. The release's verdicts come from `signoff run` of both levels on
-a fresh clone of the release commit, reading rel13's `build/`.
+a fresh clone of ee3623b, the release commit, reading rel13's `build/`
+(14:49 to 15:09 UTC): `dfc_tile` SIGNOFF PASS (27 passed) and `dfc_cluster`
+SIGNOFF PASS (29 passed), `record` included. The commits after ee3623b
+change records, the README and the project checks only.
 
 A single `make signoff` of the release commit from an empty `build/` has
 not run. The flow of the release commit is the flow that made rel13's
