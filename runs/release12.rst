@@ -240,4 +240,5 @@ linked to rel13's, each level into a folder of its own:
    SIGNOFF PASS dfc_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Both mutation checks caught 30 of 30 mutants and 20 of 20 control mutants.
-The lock is not applicable in a clone outside the project's own checkout.
+The lock is not applicable in a clone outside the project's own checkout;
+``signoff lock`` in the project's checkout gave LOCK PASS.
