@@ -140,7 +140,14 @@ The reference pin is chosen with all three corners loaded, so one pin serves
 every corner, while sign-off picks the nearest register at each corner on
 its own. On a tile routed from 9b78f17 (the grid of release 1.1), the port
 slack from the resolved SDC differed from sign-off's by 0.07 ps at SS and
-0.23 ps at FF.
+0.23 ps at FF. In rel13 the cluster's SDCs take
+``u_xbar.u_link_out0.u_output.out_data[37]$_DFF_P_/CLK`` as the reference
+of all 561 port delays and the tile's take
+``u_frame.g_context[16].g_slot[0].value_q[30]$_DFF_P_/CLK`` for 296. The
+cluster's worst setup at SS is +11.6 ps from either SDC, as sign-off reads
+it, and its worst hold at FF in func is +5.1 ps from the resolved SDC
+against sign-off's +4.9 ps. Every check of the resolved SDCs passed in
+rel13, and both bad inputs failed.
 
 Cluster ECO: far-row tile outputs
 ---------------------------------

@@ -321,7 +321,8 @@ budgets and found none over them.
 - The hand-off SDCs name one reference pin for all corners, chosen with all
   three loaded, while sign-off picks the nearest register at each corner.
   On a tile routed from 9b78f17 the port slack from the resolved SDC
-  differed from sign-off's by 0.07 ps at SS and 0.23 ps at FF.
+  differed from sign-off's by 0.07 ps at SS and 0.23 ps at FF, and in
+  rel13's cluster the hold at FF by 0.3 ps (+5.1 against +4.9 ps).
 - Tool: sign-off's `sdc` check requires a driving cell on every tile input
   for both edges, and OpenSTA then ignores `set_input_transition`, so the
   committed tile SDCs keep the BUFx2 driver and sign-off times the tile with
