@@ -50,8 +50,8 @@ wiring, and the placed pictures are beside it.
 | Slew at SS, signoff | at most 320 ps | met at both levels, cluster worst 302.6 ps, after the ECO split 16 nets from far-row tile outputs (before: 2 pins over, worst 397.1 ps) | rel13 |
 | Flat timing, both levels' netlists and SPEF | met | setup +10.6 ps at SS; hold +19.7 ps at SS, +12.6 ps at TT, +5.9 ps at FF; shift mode met | `scripts/flat_timing.tcl`, rel13 |
 | Tile clock insertion delay at SS | 200 ps (budget) | 193.3 ps (slow view), 187.5 to 187.9 ps in the flat check | rel13 |
-| Slew at the tile inputs in the cluster, SS | 250 ps (budget) | 350.3 ps, 50 configuration pins over, not judged in release 1.1 | `make tile-boundary` on rel12 |
-| Load on the tile outputs in the cluster | 45 fF (budget) | 36.2 fF | `make tile-boundary` on rel12 |
+| Slew at the tile inputs in the cluster, SS | 250 ps (budget) | 197.0 ps worst (configuration), none over; token in 162.0, reset 166.5, scan 162.2, credit 85.5 ps (release 1.1: 350.3 ps, 50 pins over) | `make tile-boundary` on rel13 |
+| Load on the tile outputs in the cluster | 45 fF (budget) | 36.7 fF (token out), 33.4 fF (scan) | `make tile-boundary` on rel13 |
 | Skew over all registers of the cluster | 5% of the period (55.6 ps) | 40.9 ps at SS, 38.1 ps at FF; tiles 15.5 ps after the band at SS, 19.4 ps at FF (release 1.1: 51.1 and 44.8 ps) | `scripts/clock_skew.tcl`, rel13 |
 | Router markers | none | none at both levels, after the route and after each ECO | rel13 |
 | DRC and LVS, tile | clean | pass | signoff, rel13 |
