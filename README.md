@@ -57,7 +57,7 @@ wiring, and the placed pictures are beside it.
 | DRC and LVS, tile | clean | pass | signoff, rel13 |
 | Static IR drop at peak power, tile | 0.6% (4.2 mV) | 2.24 mV VDD, 1.46 mV VSS at 7.938 mW over the peak window (run w9, M5 straps at 5.4 um: 3.83 mV at whole-run power) | signoff, rel13 |
 | Static IR drop at peak power, cluster, fed at the 20 bumps | 1.8% (12.6 mV) | 4.94 mV VDD, 4.90 mV VSS at 73.41 mW over the peak window | signoff, rel13 |
-| Static IR drop, both levels at 1.25 times peak power | 21 mV a rail | 9.41 mV VDD, 8.79 mV VSS, each level's worst added (9.03 and 7.90 mV with idle nets at their estimated rates; release 1.1: 9.52 and 10.30 mV) | `make check-ir` in rel13 |
+| Static IR drop, both levels at 1.25 times peak power | 21 mV a rail | 9.03 mV VDD, 7.90 mV VSS, each level's worst added (9.41 and 8.79 mV with idle nets at their estimated rates, the figures judged; release 1.1: 9.52 and 10.30 mV, 9.87 and 11.02 mV) | `make check-ir` in rel13 |
 | Peak power at TT | | 73.41 mW for the cluster with its tiles and 7.938 mW a tile, over the bench's peak window (622 to 1,733 ns) | signoff, rel13 |
 | Toggle rates against the probabilistic estimate | at least 90% a unit | frame store read path 100%, crossbar data paths 92% | `make check-activity`, e3edcfe |
 | DRC and LVS, cluster | clean | pass | signoff, rel13 |
