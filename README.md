@@ -189,7 +189,10 @@ the recorded figures (`record`) included, with nothing in
 The project's own checks on the final layout stand beside it, each with its
 bad inputs (`tests/run_project_checks.sh`, `tests/run_flat_checks.sh`,
 `tests/run_routed_checks.sh`, `tests/run_handoff_checks.sh`,
-`tests/run_ir_checks.sh`). Release 1.2 gives their outcome in rel13.
+`tests/run_ir_checks.sh`). In rel13's third pass every one passed, flat
+timing at every corner in both modes, the skew at SS and FF, the resolved
+hand-off SDCs and the IR checks included, and each bad input failed as its
+case expects.
 
 ## Release 1.0
 
