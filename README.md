@@ -255,10 +255,11 @@ failed `electrical` on two far-row tile outputs, so the cluster's ECO was
 changed twice and the same `build/` was made again with `make signoff` at
 3250514 and at 614e060, each time from the cluster's ECO stage on, since no
 earlier stage's inputs had changed (runs/release12.rst). The third pass
-started at 13:46 and built the final cluster. Its sign-off failed only
-`record`, on power over the peak window (73.41 mW against release 1.1's
-52.76 mW over the whole run), and the figure was renewed on rel13's
-databases. The release's verdicts come from `signoff run` of both levels on
+ran from 13:46:15 to 15:54:15 UTC and built the final cluster, ran every
+project check and wrote every hand-off view, the resolved SDCs included. Its
+cluster sign-off failed only `record`, on power over the peak window
+(73.41 mW against release 1.1's 52.76 mW over the whole run), so that
+`make signoff` exited 2, and the figure was renewed on rel13's databases. The release's verdicts come from `signoff run` of both levels on
 a fresh clone of ee3623b, the release commit, reading rel13's `build/`
 (14:49 to 15:09 UTC): `dfc_tile` SIGNOFF PASS (27 passed) and `dfc_cluster`
 SIGNOFF PASS (29 passed), `record` included. The commits after ee3623b
