@@ -123,17 +123,17 @@ straps now stand at half the M6 pitch (2.7 um).
 Hand-off constraints
 --------------------
 
-The committed SDCs source the sign-off installation's SDC helper and take
+The committed SDCs source the sign-off installation's SDC procedures and take
 each port delay from ``at_mean_arrival``, which names a reference pin only
 once the clock tree is built and the clocks are propagated. Copied into the
-hand-off, they could not be read without that helper, and in the usual order
+hand-off, they could not be read without those procedures, and in the usual order
 of reading every link budget was taken from the ideal edge. ``make
 handoff-sdc`` (``scripts/handoff_sdc.tcl``) now opens each level and mode on
 its final netlist and SPEF with the tree built, reads the committed SDC and
 writes it back with ``write_sdc``, so that every port delay names its
 reference pin. ``scripts/handoff_sdc_check.tcl`` reads each written SDC alone
 in ``sta`` and compares the port paths' worst slack with the committed SDC's
-at SS and FF. It fails on a copy that still sources the helper and on one
+at SS and FF. It fails on a copy that still sources those procedures and on one
 with a reference pin removed (``tests/cases/handoff_sdc.tcl``).
 
 The reference pin is chosen with all three corners loaded, so one pin serves

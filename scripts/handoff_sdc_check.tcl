@@ -86,7 +86,7 @@ if {[llength $foreign]} {
     lappend problems "commands outside SDC: [join $foreign {, }]"
 }
 if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival::|/opt/signoff} $text match]} {
-    lappend problems "refers to the sign-off helper ($match)"
+    lappend problems "refers to the sign-off SDC procedures ($match)"
 }
 
 # port delays

@@ -1,5 +1,5 @@
 # run by tclsh from the repository root: "unreferenced" drops the reference pin
-# of one port delay, "sourced" takes one back to the sign-off helper, each in a
+# of one port delay, "sourced" takes one back to the sign-off SDC procedures, each in a
 # copy of the tile's resolved functional SDC
 
 set handoff build/handoff

@@ -21,7 +21,7 @@ sending context whenever non-sending contexts were ready, and now keeps a
 round-robin pointer for each class. Sign-off judged power and IR drop over
 the whole bench run, and now over the peak window, where the tile meets its
 4.2 mV share with M5 straps at half their former pitch. The hand-off SDCs
-could only be read with the sign-off installation's helper, and are now
+could only be read with the sign-off installation's SDC procedures, and are now
 resolved from the final layout. The closure rounds before are in
 `runs/closure.rst`, `runs/boundary.rst` and `runs/release12.rst`.
 
